@@ -1,0 +1,427 @@
+Clarkston-DCU interface
+=======================
+
+The unit sits between the memory fabric, the 16 shader clusters and the command
+processor. The fabric shows it every memory write as a snoop of a 42-bit line
+address. The unit keeps a directory of which clusters hold each descriptor line
+and sends each write that lands on a held line to exactly the clusters that
+hold it, as an invalidation with a 16-bit target mask. Clusters announce each
+line they load with a fill request and acknowledge every invalidation. The
+command processor configures the heap windows and issues fences.
+
+Every port is synchronous to ``core_clk`` except the scan ports, which belong to
+``scan_clk``. All transfers use valid/ready: a transfer happens in a cycle in
+which both are high at the rising edge. Cycle numbers below count rising edges
+of ``core_clk``, with the handshake cycle as cycle 0.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - east
+     - Functional clock, 1.0 GHz.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - east
+     - Reset, active low, asynchronous assertion, released through a two-stage synchronizer.
+   * - ``snp0_valid``, ``snp1_valid``
+     - in
+     - 1
+     - south
+     - A snoop is offered on channel 0 or 1.
+   * - ``snp0_ready``, ``snp1_ready``
+     - out
+     - 1
+     - south
+     - The channel accepts a snoop in this cycle. Driven from a flop.
+   * - ``snp0_addr``, ``snp1_addr``
+     - in
+     - 42
+     - south
+     - Line address of the write (byte address divided by 64).
+   * - ``fill_valid``
+     - in
+     - 1
+     - north
+     - A cluster announces a line fill.
+   * - ``fill_ready``
+     - out
+     - 1
+     - north
+     - A tracker entry is free for a fill in this cycle. Driven from a flop.
+   * - ``fill_addr``
+     - in
+     - 42
+     - north
+     - Line address being filled.
+   * - ``fill_cluster``
+     - in
+     - 4
+     - north
+     - Cluster that fills the line.
+   * - ``inv_valid``
+     - out
+     - 1
+     - north
+     - An invalidation is offered. Driven from a flop.
+   * - ``inv_ready``
+     - in
+     - 1
+     - north
+     - The cluster side takes the invalidation.
+   * - ``inv_addr``
+     - out
+     - 42
+     - north
+     - Line to invalidate.
+   * - ``inv_mask``
+     - out
+     - 16
+     - north
+     - Clusters that must drop the line. Never zero while ``inv_valid`` is high.
+   * - ``inv_ack``
+     - in
+     - 16
+     - north
+     - One pulse per invalidation on the line of each targeted cluster, in the order the invalidations were sent.
+   * - ``cp_req_valid``
+     - in
+     - 1
+     - west
+     - A command packet is offered.
+   * - ``cp_req_ready``
+     - out
+     - 1
+     - west
+     - The unit takes a packet. Driven from a flop.
+   * - ``cp_req_op``
+     - in
+     - 3
+     - west
+     - Operation, see `Command channel`_.
+   * - ``cp_req_data``
+     - in
+     - 64
+     - west
+     - Operand.
+   * - ``cp_rsp_valid``
+     - out
+     - 1
+     - west
+     - A response is offered. Driven from a flop.
+   * - ``cp_rsp_ready``
+     - in
+     - 1
+     - west
+     - The command processor takes the response.
+   * - ``cp_rsp_data``
+     - out
+     - 64
+     - west
+     - Response, see `Command channel`_.
+   * - ``scan_clk``
+     - in
+     - 1
+     - east
+     - Scan clock, 200 MHz, asynchronous to ``core_clk``.
+   * - ``scan_en``
+     - in
+     - 1
+     - east
+     - Scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - east
+     - Selects ``scan_clk`` for every flop and gives the tester the reset. Held low in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     - east
+     - Scan chain inputs, one per chain.
+   * - ``scan_out``
+     - out
+     - 16
+     - east
+     - Scan chain outputs. Tied low in the RTL and driven by the chains in the netlist.
+
+Timing budgets at the ports are in the specification.
+
+Addresses
+---------
+
+A line address ``addr[41:0]`` is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - tag
+     - ``addr[41:10]``
+   * - set
+     - ``addr[9:2]``
+   * - bank
+     - ``addr[1:0] ^ addr[3:2] ^ addr[5:4] ^ addr[7:6]``
+
+Consecutive lines and lines four apart visit the four banks in turn.
+
+Windows
+-------
+
+A snoop takes effect only if its address lies in an enabled heap window:
+``WIN_ENABLE[n]`` is set and ``WIN_BASE[n] <= addr <= WIN_LIMIT[n]`` (unsigned,
+both bounds inclusive) for some ``n``. A snoop outside every enabled window is
+accepted and dropped. Fills are not matched against the windows.
+
+Disabling or narrowing a window invalidates nothing. The driver must flush the
+clusters' copies of a range before it removes the range from the windows,
+because writes into it are no longer seen.
+
+Normal operation
+----------------
+
+Snoops
+~~~~~~
+
+A snoop accepted in cycle 0 is matched against the windows and the fill
+tracker when it reaches the head of its channel's two-entry input buffer
+(cycle 1 when the buffer was empty). If its line is in the directory with a
+non-empty sharer set, the unit sends one invalidation of the line with the
+sharer set as ``inv_mask`` and removes the line's sharers. Without contention
+``inv_valid`` rises in cycle 7. A snoop of a line that is not in the directory,
+or whose sharer set is empty, produces nothing.
+
+Both channels may be accepted in one cycle. The unit sustains one snoop lookup
+per cycle in total and sends one invalidation per cycle while ``inv_ready`` is
+high.
+
+Fills
+~~~~~
+
+A fill of line L by cluster c takes one tracker entry in its handshake cycle.
+The entry stays busy for at least 64 cycles, which is the fill window in which
+the cluster reads L from memory and installs it. The fill then looks up the
+directory. If L is present, c joins its sharers. If L is absent, L takes the
+lowest free way of its set (a way with an empty sharer set), or, with no way
+free, the way named by the bank's round-robin victim pointer. The old line of
+that way (the victim) is sent as a back-invalidation to its sharers.
+
+With ``TRACKER_ENTRIES`` entries the unit sustains ``TRACKER_ENTRIES / 64``
+fills per cycle. An entry accepted in cycle a can take a new fill from cycle
+a+64 at the earliest. ``fill_ready`` is high whenever an entry is free and the
+unit is not in reset, in its reset sweep, or holding intake for a fence.
+
+Poison
+~~~~~~
+
+While a fill is in flight, a write to its line may land before or after the
+cluster reads memory, so the unit marks the fill poisoned when it sees such a
+write. A fill is poisoned by:
+
+* every in-window snoop of its line that is matched (leaves its input buffer)
+  while the fill's entry is busy. This includes a snoop accepted in the same
+  cycle as the fill, and a snoop accepted earlier that was still waiting in its
+  input buffer;
+* every back-invalidation of its line that wins the output while the entry is
+  busy.
+
+When a poisoned entry's 64 cycles are over, the unit sends an invalidation of
+L to cluster c alone (``inv_mask`` with one bit set) and frees the entry when
+that invalidation is taken into the output stage.
+
+Invalidations and acknowledges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Snoop invalidations, back-invalidations and poison invalidations share the
+output. Each cluster has an outstanding count of 8 bits. It rises when an
+invalidation whose mask includes the cluster enters the output register, that
+is when ``inv_valid`` rises with it or when it replaces a taken one, and falls
+by one for each ``inv_ack`` pulse of the cluster. An invalidation whose mask
+includes a cluster with 255 outstanding waits until that count falls, and
+later invalidations wait behind it. An ``inv_ack`` pulse of a cluster with
+none outstanding is ignored and sets the sticky error bit ``STATUS[0]``.
+
+Invalidations produced by one bank leave in the order of their lookups. The
+order between banks, and between the three kinds, is free. A back- or poison
+invalidation that waits wins the output at least once in every five
+invalidations sent.
+
+Command channel
+---------------
+
+The channel carries one packet at a time. ``cp_req_ready`` is low from the
+cycle after a handshake until the response of that packet has been taken.
+Every packet gets exactly one response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - ``cp_req_op``
+     - Name
+     - ``cp_req_data``
+     - Response ``cp_rsp_data``
+   * - 1
+     - WRITE
+     - ``[63:56]`` register, ``[41:0]`` value
+     - ``[63:56]`` = 0x00, rest 0, after the write has taken effect
+   * - 2
+     - READ
+     - ``[63:56]`` register
+     - ``[63:56]`` = 0x00, ``[41:0]`` register value, rest 0
+   * - 3
+     - FENCE
+     - ignored
+     - ``[63:56]`` = 0x01, rest 0, when the fence completes
+   * - 0, 4 to 7
+     - reserved
+     - ignored
+     - ``[63:56]`` = 0xFF, rest 0
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - Address
+     - Name
+     - Bits
+     - Meaning
+   * - 0x00 + n
+     - ``WIN_BASE[n]``
+     - 42
+     - Lowest line address of window n (n = 0 to 15).
+   * - 0x10 + n
+     - ``WIN_LIMIT[n]``
+     - 42
+     - Highest line address of window n.
+   * - 0x20
+     - ``WIN_ENABLE``
+     - 16
+     - Bit n enables window n.
+   * - 0x21
+     - ``STATUS``
+     - 1
+     - Bit 0: an acknowledge arrived with none outstanding. Writing 1 to bit 0 clears it. An error in the same cycle wins.
+   * - 0x22
+     - ``INFO``
+     - 8
+     - Read only: ``TRACKER_ENTRIES``.
+
+Every register resets to zero, so every window is disabled after reset. Reads
+of other addresses return zero and writes to them are ignored. Bits above a
+register's width read as zero and are ignored on write.
+
+A window write takes effect exactly for the snoops accepted after the write's
+handshake cycle. Snoops accepted in or before that cycle are matched against
+the old value.
+
+Fences
+~~~~~~
+
+A fence completes only after every invalidation that the unit owes for work
+accepted before it has been acknowledged. On completion the unit sends the
+fence response. Precisely, when the response is sent:
+
+1. every snoop and fill accepted before or in the fence's handshake cycle has
+   been matched, has finished its directory lookup, and every invalidation it
+   produced has been sent and acknowledged by every cluster in its mask;
+2. every fill poisoned up to the point where these lookups are finished has
+   sent its poison invalidation, and that invalidation has been acknowledged.
+
+The unit closes snoop and fill intake (``snp0_ready``, ``snp1_ready`` and
+``fill_ready`` low) from the second cycle after the fence's handshake until the
+work of point 1 has left its pipeline, at most a few tens of cycles without
+back-pressure. Snoops and fills accepted in the cycle after the handshake are
+covered by the fence as well. Invalidations of later work may leave before the
+fence completes.
+
+Reset
+-----
+
+``core_rst_n`` resets the whole ``core_clk`` domain, which includes the
+clusters' descriptor caches and their invalidation logic. A reset of the unit
+alone is not supported, because the directory would forget lines that the
+clusters still hold.
+
+While ``core_rst_n`` is low and for two cycles after it rises, every ready and
+valid output is low. The unit then clears the sharer sets of all four banks,
+one set per cycle, which takes 256 cycles. No port is ready during that sweep:
+``snp0_ready``, ``snp1_ready``, ``fill_ready`` and ``cp_req_ready`` rise together
+in the cycle after it ends, and a transfer in that first cycle is accepted.
+``inv_ack`` pulses during reset and during the sweep are dropped without
+setting the error bit.
+
+Meeting cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Snoop and fill of one line accepted in one cycle
+     - The fill counts first: the snoop poisons it. The cluster gets the poison invalidation after 64 cycles. Whether the snoop also finds the cluster in the directory depends on which lookup the bank runs first, which is free.
+   * - Snoop accepted before a fill of its line
+     - The fill is poisoned if the snoop was still in its input buffer when the fill was accepted, otherwise not. Either way no stale copy survives a later fence.
+   * - Two snoops of one line or one set
+     - The bank runs them one at a time in order of arrival (channel 0 first within a cycle). The first removes the sharers and sends the invalidation. The second finds none unless a fill in between added one.
+   * - Fill of a line already held by other clusters
+     - The cluster joins the sharers. No invalidation.
+   * - Two fills of one line by one cluster
+     - Both take tracker entries. The second lookup finds the cluster already a sharer.
+   * - Fill that evicts a line with a fill of it in flight
+     - The back-invalidation poisons the fill in flight when it wins the output, so that cluster also gets a poison invalidation after its fill window.
+   * - Fill that evicts a line whose sharers are all dropped later by a snoop
+     - The snoop finds the line gone and sends nothing. The back-invalidation covers those clusters.
+   * - Fence with snoops, fills or poisoned fills in flight
+     - As in `Fences`_.
+   * - Window write with snoops in the input buffers
+     - Buffered snoops accepted up to the write's handshake use the old window; later ones the new.
+   * - Cluster at 255 outstanding
+     - Invalidations that include it wait. Other clusters' invalidations behind the waiting one wait too.
+   * - ``inv_ack`` with none outstanding
+     - Ignored, sets ``STATUS[0]``.
+   * - Reset in mid-traffic
+     - Everything in flight is lost, including acknowledges owed. The clusters reset with the unit.
+
+Test
+----
+
+Test mode (``test_mode`` high) selects ``scan_clk`` for every flop and hands
+``core_rst_n`` straight to the flops' reset. The flops are divided into four
+stagger groups. In shift (``test_mode`` and ``scan_en`` high) group g is clocked
+from ``scan_clk`` delayed by g times 0.5 ns at the typical corner (up to about
+2.3 ns for group 3 at the slow corner), which spreads the shift current. In
+capture every group is clocked by ``scan_clk`` without delay. The SRAMs are
+disabled whenever ``test_mode`` and ``scan_en`` are both high.
+
+The tester must follow this protocol:
+
+* ``test_mode`` is set before the first shift and held through the test.
+* ``scan_clk`` is held low for one full period (5 ns) before and after each
+  capture pulse.
+* ``scan_en`` changes only while ``scan_clk`` is held low, no earlier than
+  2.5 ns after the last falling edge of ``scan_clk`` and no later than 1.0 ns
+  before the next rising edge. The delayed copies of ``scan_clk`` are then all
+  low, so no group sees an extra or a short edge when its clock select
+  switches.
+
+There are 16 chains, four in each group. The chain and group definition is
+written by the flow with the netlist.

@@ -1,0 +1,77 @@
+// Test clock mux and the four stagger-group clocks. In shift, group g runs
+// from scan_clk delayed by g steps of about 0.5 ns (typical corner); in
+// capture and functional mode every group gets the undelayed clock.
+module dcu_clock
+  import dcu_pkg::*;
+#(
+  parameter int DELAY_CELLS_PER_STEP = 10
+) (
+  input  logic                      core_clk,
+  input  logic                      scan_clk,
+  input  logic                      test_mode,
+  input  logic                      scan_en,
+  output logic [STAGGER_GROUPS-1:0] group_clk
+);
+
+  // Test clock mux
+  logic test_mode_n;
+  logic base_clk;
+
+  INVx2_ASAP7_75t_L u_test_mode_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_test_mux (
+    .A1(core_clk),
+    .A2(test_mode_n),
+    .B1(scan_clk),
+    .B2(test_mode),
+    .Y (base_clk)
+  );
+
+  // Stagger select, high in shift only
+  logic shift;
+  logic shift_n;
+
+  AND2x2_ASAP7_75t_L u_shift_and (
+    .A(test_mode),
+    .B(scan_en),
+    .Y(shift)
+  );
+
+  INVx2_ASAP7_75t_L u_shift_inv (
+    .A(shift),
+    .Y(shift_n)
+  );
+
+  // Delay lines, one step for each group after the first
+  logic [STAGGER_GROUPS-1:0] delayed;
+  assign delayed[0] = scan_clk;
+
+  for (genvar g = 1; g < STAGGER_GROUPS; g++) begin : g_step
+    logic [DELAY_CELLS_PER_STEP:0] tap;
+    assign tap[0] = delayed[g-1];
+    for (genvar c = 0; c < DELAY_CELLS_PER_STEP; c++) begin : g_cell
+      HB4xp67_ASAP7_75t_R u_delay (
+        .A(tap[c]),
+        .Y(tap[c+1])
+      );
+    end
+    assign delayed[g] = tap[DELAY_CELLS_PER_STEP];
+  end
+
+  // Group muxes
+  assign group_clk[0] = base_clk;
+
+  for (genvar g = 1; g < STAGGER_GROUPS; g++) begin : g_group
+    AO22x2_ASAP7_75t_L u_group_mux (
+      .A1(base_clk),
+      .A2(shift_n),
+      .B1(delayed[g]),
+      .B2(shift),
+      .Y (group_clk[g])
+    );
+  end
+
+endmodule
