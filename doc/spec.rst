@@ -1,0 +1,390 @@
+Clarkston-DCU specification
+===========================
+
+Clarkston-DCU is the descriptor-cache coherence directory of the GPU. The GPU
+has eight of these units, and each serves 16 shader clusters whose descriptor
+caches hold 256 lines of 64 bytes. Drivers rewrite descriptor heaps while work
+is in flight, so the unit watches the memory fabric's writes and invalidates
+exactly the clusters that hold a written line. It is one flat block, ``dcu``,
+built in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+The behaviour at the ports, the register map, the command packets, the test
+protocol and the outcome of every case where requests meet on one line or one
+resource are in the interface specification (Clarkston-DCU interface). This
+document gives the structure behind them, the sizes and margins, the clocking,
+the floorplan and the power grid.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Note
+   * - ``TRACKER_ENTRIES``
+     - 32
+     - In ``dcu_pkg``. Any value from 24 to 48 is supported; the fill rate is ``TRACKER_ENTRIES / 64`` per cycle.
+   * - Line address
+     - 42 bits
+     - tag ``[41:10]``, set ``[9:2]``, bank ``[1:0]^[3:2]^[5:4]^[7:6]``
+   * - Windows
+     - 16
+     - base, limit and enable, inclusive bounds
+   * - Directory
+     - 4 banks x 256 sets x 8 ways
+     - 8,192 ways, twice the 4,096 lines that the 16 caches can hold
+   * - Fill window
+     - 64 cycles
+     - a tracker entry is busy for at least this long
+   * - Outstanding count
+     - 8 bits per cluster
+     - an invalidation that would take a count past 255 waits
+   * - Snoop latency
+     - 7 cycles
+     - handshake to ``inv_valid``, without contention; the limit is 8
+   * - Stagger groups
+     - 4
+     - 0.5 ns apart at the typical corner in shift
+   * - Scan chains
+     - 16
+     - four per stagger group
+
+Units
+-----
+
+Every unit is one module in one file. The SRAMs, clock gates, clock muxes,
+delay cells and the reset synchronizer sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Module
+     - Job
+     - Stagger group
+   * - ``dcu_snoop_in``
+     - One snoop channel: two-entry input buffer whose head is a fixed register, registered ready.
+     - 0
+   * - ``dcu_window``
+     - The 16 windows, matching of both buffer heads every cycle, dispatch into the bank queues.
+     - 0
+   * - ``dcu_tracker``
+     - Fills in flight: a circular buffer of ``TRACKER_ENTRIES`` entries, the fill-lookup queue, poison compare of both snoops and of the granted back-invalidation, retirement.
+     - 1
+   * - ``dcu_bank`` (x4)
+     - Snoop queue, scheduler, set hazard, three macros, tag compare, sharer update, victim choice, write-back buffers, result queue, reset sweep.
+     - 2 (banks 0, 1), 3 (banks 2, 3)
+   * - ``dcu_inv_out``
+     - Round-robin over the four banks and the tracker, two-entry buffer, output register.
+     - 3
+   * - ``dcu_ack``
+     - Acknowledge registers, outstanding counts, sticky error.
+     - 1
+   * - ``dcu_fence``
+     - Fence phases and owed counts.
+     - 0
+   * - ``dcu_cp``
+     - Command channel, register reads and writes, ordering of window writes.
+     - 0
+   * - ``dcu_clock``
+     - Test clock mux, stagger delay lines, four group clocks.
+     - (clock)
+   * - ``dcu_sram``, ``dcu_icg``, ``dcu_sync``
+     - Wrappers of ``fakeram_256x128``, ``ICGx2_ASAP7_75t_L`` and the reset synchronizer.
+     -
+
+The groups are assigned by register bank, so the window and tracker entries
+take their clock from per-entry nets (``window_clk``, ``entry_clk``) and can be
+moved between neighbouring groups to balance the flop counts.
+
+Snoop pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Cycle
+     - Work
+     - Place
+   * - 0
+     - Handshake, the address enters the channel's input buffer.
+     - band, south side
+   * - 1
+     - Window match of both heads, poison compare with every tracker entry, push into the bank queue.
+     - band
+   * - 2
+     - Bank scheduler, macro address and enable captured at the end of the cycle.
+     - band, bank channels
+   * - 3
+     - Macro read, the three 128-bit rows registered beside their macros.
+     - bank channels
+   * - 4
+     - Tag compare in the tag channels, zero test of the sharer vectors, victim way.
+     - bank channels
+   * - 5
+     - New rows into the write-back buffers, result into the bank's result queue.
+     - sharer channel
+   * - 6
+     - Output arbitration, output register loaded.
+     - band, north side
+   * - 7
+     - ``inv_valid`` high at the port.
+     - north edge
+
+A snoop is compared with the tracker exactly once, in the cycle it leaves its
+input buffer. A snoop that misses every window leaves its buffer without a
+push. A hit leaves only if its bank queue has room, so back-pressure reaches
+the port through the buffer, whose ready is registered and counts the entry
+that may arrive in the cycle it falls.
+
+Directory banks
+---------------
+
+Each bank holds 256 sets of 8 ways in three ``fakeram_256x128`` macros. Tag
+macro 0 holds the 32-bit tags of ways 0 to 3, tag macro 1 those of ways 4 to 7,
+and the sharer macro the 16-bit sharer vectors of all 8 ways. A way whose sharer
+vector is zero is free, whatever its tag. A lookup hits a way whose tag matches
+and whose sharer vector is not zero.
+
+The macros have no write mask and one port, so every update is a
+read-modify-write of a whole row. A lookup's new row enters the macro's
+one-row write-back buffer at the end of cycle 5. The buffer is written in the
+first cycle in which the bank starts no read. When the next write-back for the
+same macro arrives while the buffer is full, the buffered row is written in
+that cycle and the scheduler starts no read. The scheduler knows this one cycle
+ahead, from registered state. A lookup whose set matches a buffered row, or a
+lookup still in cycles 3 to 5, waits until that row is written. There is no
+bypass from the buffers.
+
+The scheduler takes either its snoop-queue head or the fill offered by the
+tracker, alternating when both wait, and starts a lookup only when the bank's
+result queue is sure to have room for its result.
+
+In the heap-rewrite burst each bank sees a snoop every fourth cycle and a fill
+every eighth. Its sharer macro then reads 0.375 rows and writes 0.375 rows per
+cycle, so the port is busy about 75% of the time.
+
+After reset each bank writes zero into its 256 sharer rows, one per cycle. The
+tag rows are left as they are. No port is ready until all four banks have
+finished.
+
+Tracker and fills
+-----------------
+
+The tracker is a circular buffer. A fill handshake writes the tail entry
+directly, so the entry is the fill port's input register and a fill never
+waits where a snoop cannot see it. ``fill_ready`` is a flop, high only when an
+entry is free, the fill-lookup queue has room and intake is open. Each entry
+records its address, its cluster and a 7-bit time stamp from a free-running
+counter. The accepted fill is also queued (four deep) for its bank's lookup,
+and the bank reports the entry's index when the new rows are in the
+write-back buffers.
+
+The head entry retires when it is at least 64 cycles old and its lookup is
+done. A poisoned head retires when the output stage takes its poison
+invalidation. Since every entry lives 64 cycles, entries retire in the order
+they were taken, and 32 entries give 0.5 fills per cycle. Retiring only after
+the lookup keeps every fill visible to snoops until the directory records it.
+
+Poison is set by three compare ports: the two snoops leaving their input
+buffers, and the back-invalidation that wins the output in cycle 6. The
+back-invalidation's handshake comes later than its compare, so a fill whose
+data could arrive after the back-invalidation is always caught.
+
+Output stage and acknowledges
+-----------------------------
+
+The output stage takes one request per cycle, round-robin over the four bank
+result queues and the tracker's poison request, while its two-entry buffer has
+room by registered state. The winner goes straight into the output register
+when the buffer is empty and the register is empty or being taken, otherwise
+into the buffer. ``inv_ready`` drives the register's load enable directly, so
+one invalidation leaves per cycle even though the arbiter never sees
+``inv_ready`` in the same cycle. Round-robin over five requesters gives a
+waiting back- or poison invalidation one output in five or better.
+
+The outstanding counts rise when an invalidation enters the output register,
+so the count already covers the one in the register. The load is held while
+its mask includes a cluster at 255. An ``inv_ack`` pulse is registered before
+use.
+
+Fences
+------
+
+A fence holds snoop and fill intake from the cycle after its handshake, and
+goes through five phases:
+
+A. Wait until the pipeline is empty: both input buffers, every bank queue,
+   scheduler, pipeline and result queue, the fill-lookup queue, every tracker
+   lookup, and the output buffer. Intake reopens.
+B. Take the set P of poisoned tracker entries.
+C. Wait until every entry of P has loaded its poison invalidation into the
+   output register.
+D. Take each cluster's outstanding count as its owed count.
+E. Count each cluster's owed count down on its acknowledges, and respond when
+   every owed count is zero.
+
+Phase C before D makes sure that the owed counts include poison invalidations
+that leave after the fence started, and phase A waiting for the output buffer
+makes sure that every earlier invalidation is counted. Acknowledges are in
+order, so the first owed acknowledges of a cluster after phase D belong to
+invalidations counted before it.
+
+Command channel
+---------------
+
+The channel takes one packet at a time and answers each with one response.
+A window write waits until the snoops that were in the input buffers when the
+packet arrived have been matched, then writes the window and blocks matching
+for that one cycle, so that it takes effect exactly for the snoops accepted
+after the packet.
+
+Reset and clock domains
+-----------------------
+
+``core_rst_n`` is synchronized by two flops with asynchronous reset on group 0's
+clock. Every other flop has a synchronous reset, because the ASAP7 scan flops
+have no asynchronous one. In test mode the pin drives the reset directly. The
+only other clock, ``scan_clk``, clocks the flops in test mode alone, so there is
+no functional crossing between the two clocks.
+
+Clocking and test
+-----------------
+
+``core_clk`` and ``scan_clk`` meet in the test clock mux (an AO22 cell) selected
+by ``test_mode``. Group 0 is clocked by the mux output. Groups 1 to 3 each have a
+second AO22 that selects, in shift only (``test_mode`` and ``scan_en``), a copy
+of ``scan_clk`` delayed by g steps. Each step is a chain of
+``HB4xp67_ASAP7_75t_R`` cells marked dont_touch. One cell is about 48 ps at the
+typical corner, 72 ps at SS and 34 ps at FF, so ten cells give about 0.5 ns
+typical, and group 3 lags by about 2.2 ns at SS, inside the 2.5 ns high phase
+of the undelayed clock. The group clocks are not generated clocks. STA
+propagates the delays, and the four group trees are balanced against each
+other in functional and capture mode.
+
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind ``dcu_icg``, with the test
+enable on ``scan_en``. They gate the window and tracker entry fields, the
+bank's read and write-back registers, and the queue entries.
+
+The flops are swapped for ``SDFH`` scan flops after synthesis and stitched by
+location after global placement into 16 chains, four per group, with lengths
+inside a group within 5%. No chain leaves its group. The scan ports are timed
+against the undelayed ``scan_clk``, so each chain of groups 1 to 3 starts with
+a ``DLLx1`` lockup latch on the undelayed clock. The SRAM chip enables are
+forced low in shift. The test protocol and its reasons are in the interface
+specification.
+
+In shift, the D-pin checks of the scan flops are cut by a false path, because
+``scan_en`` holds every flop on SI and the SDFH view keeps a D check without a
+condition that would otherwise ask for up to 2.3 ns of hold delay between
+groups. The SI, SE, clock-gate and SRAM checks stay timed. In capture the
+stagger select is held low by case analysis on its net while ``scan_en`` stays
+live, so the scan-enable paths are timed.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - ``core_clk``
+     - 1.0 ns at SS with 5% OCV, 30 ps setup uncertainty; hold at FF with 10 ps
+   * - ``scan_clk``
+     - 5.0 ns, same uncertainties, modes shift and capture
+   * - Snoop ports
+     - 500 ps in and out
+   * - Fill, invalidation and acknowledge ports
+     - 450 ps in and out
+   * - Command ports
+     - 350 ps in and out
+   * - Scan ports
+     - 1.0 ns in and out against the undelayed ``scan_clk``
+   * - Other ports and modes
+     - 20% of the period
+   * - Port driver and load
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+   * - SRAM macros
+     - typical view only, derated 10%; about 240 ps clock to output, 55 ps setup and hold
+   * - SLVT cells
+     - at most 28% of cells
+   * - Hold buffers
+     - under 8% of cell area
+   * - Placed slack before the clock tree
+     - within 5% of the period (-50 ps)
+
+Every functional port is registered at the boundary. The one path from a port
+into more than a flop's D pin is ``inv_ready`` into the output register's load
+enable and the output buffer's pop, which the 550 ps left of the cycle covers.
+
+The SRAM clock pins are driven from an early tap of their group's tree, at
+least 50 ps ahead of the bank registers at FF (about 75 ps at SS). The macros'
+55 ps hold is then met without buffers on their 137 inputs, and the read path
+gains the same time.
+
+Floorplan
+---------
+
+Utilization here is the standard-cell area, taps included, over the core area
+less the macros, and it is 56% at the final database. Sign-off's
+``utilisation_pct`` counts the macros as used and reads about 80%. The
+floorplan script computes both.
+
+The twelve macros take 12 x 16.72 x 84 = 16,854 um2. The core is six macros
+wide (100.3 um) plus three channels of at least 14 um and the edge margins,
+about 145 um, and the long side runs north to south. With about 8,000 um2 of
+cells after routing, 56% needs 14,290 um2 outside the macros, so the core is
+about 31,100 um2 and 215 um high, a ratio of 1.48. The outline is fixed at RTL
+freeze from the measured cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - South row
+     - Banks 0 and 1, flush with the south core edge.
+   * - North row
+     - Banks 2 and 3, flush with the north core edge.
+   * - Band between the rows, about 47 um
+     - Snoop input and window match (south side), tracker and bank schedulers (middle), output stage and acknowledge counts (north side), command channel and fence (west end), clock control (east end, by the clock pins).
+
+In each row the six macros form three channels. Each channel has a macro on
+either side with its pins facing it. The west channel serves the two tag macros
+of the first bank, the middle channel the sharer macros of both banks, and the
+east channel the tag macros of the second bank. The 384-bit read data stays in
+its channel, and only the hit and free vectors, the way and the control cross
+from a tag channel to the sharer channel. Signals cross the macros on M5 to M7.
+
+Power grid and IR drop
+----------------------
+
+The rails are on M1 and M2, with straps on M5, M6 and M7 and a mesh on M8 and
+M9 that carries only power. Signals use M1 to M7. Each rail is fed from bumps
+at a 50 um pitch, given to sign-off as several source points on the M9 straps
+under each bump's pad. Over the macros the M5 straps reach the SRAMs' M4 supply
+pins.
+
+IR drop is judged at the typical corner. The limit is 3% at 1.25 times the
+functional peak. Static drop is linear in the load current, so that is 2.4% at
+the peak, which is the figure checked. The functional case is the heap-rewrite
+burst with every snoop hitting, all banks busy, an invalidation every cycle and
+4 mW for each active SRAM. The shift case is a second power configuration of
+the same block, with every flop toggling on each shift cycle and the SRAMs
+disabled, held to the same 2.4%.
+
+Verification
+------------
+
+The reference model (``model/dcu_model.py``) follows this specification at
+transaction level and generates the directed cases with their expected
+results. The top-level testbench checks every run with a scoreboard of the 16
+clusters. The workload run is the heap-rewrite burst and measures the snoop,
+invalidation and fill rates. The protocol and the bank pipeline are also
+model-checked in Murphi, described in the model notes (Clarkston-DCU protocol
+models).
