@@ -1,0 +1,180 @@
+// Heap windows and the dispatch of both snoop FIFO heads into the bank queues.
+// Each head is range-matched against the 16 windows every cycle. A head that
+// misses every window is popped and dropped, and a head that hits is popped
+// only when its bank queue has room, channel 0 taking a slot first. The
+// window compare feeds the pop and push decisions in the same cycle, so all
+// the queue room terms are formed from registered inputs beforehand and the
+// two hit bits enter last.
+module dcu_window
+  import dcu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic [WINDOWS-1:0]   window_clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Register access
+  input  logic                 write,
+  input  logic [7:0]           write_reg,
+  input  logic [ADDR_BITS-1:0] write_data,
+  input  logic [7:0]           read_reg,
+  output logic [63:0]          read_data,
+
+  // Snoop FIFO heads
+  input  logic [1:0]           head_valid,
+  input  line_addr_t           head_addr [2],
+  input  logic                 dispatch_block,
+
+  // Bank queues
+  input  logic [2:0]           queue_free [BANKS],
+  output logic [1:0]           head_pop,
+  output logic [1:0]           snoop_hit,
+  output logic [BANKS-1:0]     queue_push0,
+  output logic [BANKS-1:0]     queue_push1
+);
+
+  // Window registers
+  // Base and limit have their own clock gates. During reset the gates are
+  // opened and the shared write data is forced to zero, so every register
+  // reads back as zero without a reset term in each flop.
+  line_addr_t base [WINDOWS];
+  line_addr_t limit [WINDOWS];
+  logic [WINDOWS-1:0] enable;
+  line_addr_t load_data;
+
+  assign load_data = rst_n ? write_data : '0;
+
+  for (genvar n = 0; n < WINDOWS; n++) begin : g_window
+    logic base_load;
+    logic limit_load;
+    logic base_clk;
+    logic limit_clk;
+
+    assign base_load = ~rst_n | (write & (write_reg == REG_WIN_BASE + 8'(n)));
+    assign limit_load = ~rst_n | (write & (write_reg == REG_WIN_LIMIT + 8'(n)));
+
+    dcu_icg u_base_icg (
+      .clk    (window_clk[n]),
+      .enable (base_load),
+      .scan_en(scan_en),
+      .gclk   (base_clk)
+    );
+
+    dcu_icg u_limit_icg (
+      .clk    (window_clk[n]),
+      .enable (limit_load),
+      .scan_en(scan_en),
+      .gclk   (limit_clk)
+    );
+
+    line_addr_t base_value;
+    line_addr_t limit_value;
+
+    always_ff @(posedge base_clk) begin
+      base_value <= load_data;
+    end
+
+    always_ff @(posedge limit_clk) begin
+      limit_value <= load_data;
+    end
+
+    assign base[n] = base_value;
+    assign limit[n] = limit_value;
+  end
+
+  // Enable register
+  logic enable_load;
+  logic enable_clk;
+
+  assign enable_load = ~rst_n | (write & (write_reg == REG_WIN_ENABLE));
+
+  dcu_icg u_enable_icg (
+    .clk    (clk),
+    .enable (enable_load),
+    .scan_en(scan_en),
+    .gclk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
+    enable <= load_data[WINDOWS-1:0];
+  end
+
+  // Register read
+  line_addr_t window_value;
+
+  assign window_value = read_reg[4] ? limit[read_reg[3:0]] : base[read_reg[3:0]];
+
+  always_comb begin
+    read_data = '0;
+    if (read_reg[7:5] == 3'd0) begin
+      read_data[ADDR_BITS-1:0] = window_value;
+    end
+    if (read_reg == REG_WIN_ENABLE) begin
+      read_data[WINDOWS-1:0] = enable;
+    end
+  end
+
+  // Range match
+  logic [WINDOWS-1:0] window_hit [2];
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_match
+    for (genvar n = 0; n < WINDOWS; n++) begin : g_compare
+      assign window_hit[ch][n] = enable[n] & (head_addr[ch] >= base[n]) & (head_addr[ch] <= limit[n]);
+    end
+    assign snoop_hit[ch] = |window_hit[ch];
+  end
+
+  // Queue room from registered state
+  logic [1:0] bank [2];
+  logic [BANKS-1:0] bank_select [2];
+  logic [BANKS-1:0] has_one;
+  logic [BANKS-1:0] has_two;
+  logic [1:0] go;
+
+  assign bank[0] = bank_of(head_addr[0]);
+  assign bank[1] = bank_of(head_addr[1]);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_room
+    assign has_one[b] = queue_free[b] != 3'd0;
+    assign has_two[b] = queue_free[b] > 3'd1;
+    assign bank_select[0][b] = bank[0] == 2'(b);
+    assign bank_select[1][b] = bank[1] == 2'(b);
+  end
+
+  assign go = head_valid & {2{~dispatch_block}};
+
+  // Channel 0 can push when its bank has a free slot. Channel 1 needs two
+  // free slots when channel 0 pushes into the same bank in this cycle.
+  logic [BANKS-1:0] push0_ready;
+  logic [BANKS-1:0] push1_ready_alone;
+  logic [BANKS-1:0] push1_ready_shared;
+  logic room0;
+  logic room1_alone;
+  logic room1_shared;
+  logic shared_bank;
+
+  assign push0_ready = {BANKS{go[0]}} & bank_select[0] & has_one;
+  assign push1_ready_alone = {BANKS{go[1]}} & bank_select[1] & has_one;
+  assign push1_ready_shared = {BANKS{go[1]}} & bank_select[1] & has_two;
+  assign room0 = |(bank_select[0] & has_one);
+  assign room1_alone = |(bank_select[1] & has_one);
+  assign room1_shared = |(bank_select[1] & has_two);
+  assign shared_bank = go[0] & room0 & (bank[0] == bank[1]);
+
+  // Pop and push, hit bits last
+  logic push0_taken;
+
+  assign push0_taken = shared_bank & snoop_hit[0];
+
+  assign head_pop[0] = go[0] & (~snoop_hit[0] | room0);
+  assign head_pop[1] = go[1] & (~snoop_hit[1] | (push0_taken ? room1_shared : room1_alone));
+
+  assign queue_push0 = push0_ready & {BANKS{snoop_hit[0]}};
+  assign queue_push1 = {BANKS{snoop_hit[1]}} & (push0_taken ? push1_ready_shared : push1_ready_alone);
+
+  // Checks
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_push0 == '0) || head_pop[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_push1 == '0) || head_pop[1]);
+  assert property (@(posedge clk) disable iff (!rst_n) !dispatch_block || (head_pop == 2'b00));
+
+endmodule
