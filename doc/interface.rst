@@ -221,8 +221,11 @@ that way (the victim) is sent as a back-invalidation to its sharers.
 
 With ``TRACKER_ENTRIES`` entries the unit sustains ``TRACKER_ENTRIES / 64``
 fills per cycle. An entry accepted in cycle a can take a new fill from cycle
-a+64 at the earliest. ``fill_ready`` is high whenever an entry is free and the
-unit is not in reset, in its reset sweep, or holding intake for a fence.
+a+64 at the earliest. ``fill_ready`` is high whenever an entry is free, the
+four-deep queue of fills waiting for their lookup has room, and the unit is not
+in reset, in its reset sweep, or holding intake for a fence. Fills to a set
+that is busy in its bank can fill that queue, so ``fill_ready`` may fall with
+entries free.
 
 Poison
 ~~~~~~
@@ -232,11 +235,17 @@ cluster reads memory, so the unit marks the fill poisoned when it sees such a
 write. A fill is poisoned by:
 
 * every in-window snoop of its line that is matched (leaves its input buffer)
-  while the fill's entry is busy. This includes a snoop accepted in the same
-  cycle as the fill, and a snoop accepted earlier that was still waiting in its
-  input buffer;
+  in a cycle after the fill's handshake cycle, while the fill's entry is busy.
+  This includes a snoop accepted in the same cycle as the fill, and a snoop
+  accepted earlier that was still waiting in its input buffer;
 * every back-invalidation of its line that wins the output while the entry is
   busy.
+
+A snoop matched before or in the fill's handshake cycle does not poison the
+fill. Its lookup runs before the fill's instead, because a bank starts a fill's
+lookup only after every snoop of the same set that was in its queue when the
+fill reached the bank. The fill's sharer bit is then never cleared by an older
+write.
 
 When a poisoned entry's 64 cycles are over, the unit sends an invalidation of
 L to cluster c alone (``inv_mask`` with one bit set) and frees the entry when
@@ -249,13 +258,15 @@ Snoop invalidations, back-invalidations and poison invalidations share the
 output. Each cluster has an outstanding count of 8 bits. It rises when an
 invalidation whose mask includes the cluster enters the output register, that
 is when ``inv_valid`` rises with it or when it replaces a taken one, and falls
-by one for each ``inv_ack`` pulse of the cluster. An invalidation whose mask
+by one for each cycle in which the cluster's ``inv_ack`` is high, so a line held
+high for two cycles acknowledges two invalidations. An invalidation whose mask
 includes a cluster with 255 outstanding waits until that count falls, and
 later invalidations wait behind it. An ``inv_ack`` pulse of a cluster with
 none outstanding is ignored and sets the sticky error bit ``STATUS[0]``.
 
 Invalidations produced by one bank leave in the order of their lookups. The
-order between banks, and between the three kinds, is free. A back- or poison
+order between banks, between the three kinds, and between the two snoop
+channels under back-pressure, is free. A back- or poison
 invalidation that waits wins the output at least once in every five
 invalidations sent.
 
@@ -379,7 +390,7 @@ Meeting cases
    * - Snoop and fill of one line accepted in one cycle
      - The fill counts first: the snoop poisons it. The cluster gets the poison invalidation after 64 cycles. Whether the snoop also finds the cluster in the directory depends on which lookup the bank runs first, which is free.
    * - Snoop accepted before a fill of its line
-     - The fill is poisoned if the snoop was still in its input buffer when the fill was accepted, otherwise not. Either way no stale copy survives a later fence.
+     - If the snoop was still in its input buffer after the fill's handshake cycle, it poisons the fill. Otherwise the bank runs the snoop's lookup before the fill's. Either way no stale copy survives a later fence.
    * - Two snoops of one line or one set
      - The bank runs them one at a time in order of arrival (channel 0 first within a cycle). The first removes the sharers and sends the invalidation. The second finds none unless a fill in between added one.
    * - Fill of a line already held by other clusters

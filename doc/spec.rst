@@ -159,9 +159,14 @@ ahead, from registered state. A lookup whose set matches a buffered row, or a
 lookup still in cycles 3 to 5, waits until that row is written. There is no
 bypass from the buffers.
 
-The scheduler takes either its snoop-queue head or the fill offered by the
-tracker, alternating when both wait, and starts a lookup only when the bank's
-result queue is sure to have room for its result.
+The scheduler takes either its snoop-queue head or the fill in its holding
+register, alternating when both can start, and starts a lookup only when the
+bank's four-entry result queue is sure to have room for its result. A fill
+waits until every snoop of its set that was queued when the fill reached the
+bank has started. Those snoops left their input buffers before the fill could
+be poisoned by them, so without that rule a snoop's lookup could clear the
+sharer bit of a younger fill and the line would be lost from the directory.
+The round-robin victim pointer of each bank resets to way 0.
 
 In the heap-rewrite burst each bank sees a snoop every fourth cycle and a fill
 every eighth. Its sharer macro then reads 0.375 rows and writes 0.375 rows per
