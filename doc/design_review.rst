@@ -101,3 +101,8 @@ eased.
      - medium
      - ``scan_en`` may change only after the slowest delayed copy has fallen (2.5 ns after ``scan_clk`` falls) and at least 1.0 ns before the next rising edge.
      - protocol in the interface specification; scan simulation at both limits
+   * - B1
+     - Found by the testbench after the RTL landed. A snoop of L leaves its input buffer and waits in the bank queue. A fill of L is accepted next, so the snoop did not poison it, and the bank runs the fill's lookup first. The snoop's lookup then clears the fill's sharer bit, and a later write of L reaches no one.
+     - high
+     - A bank starts a fill's lookup only after every snoop of the same set that was queued when the fill reached the bank.
+     - bench run ``test=overtaking``, ``test=random``
