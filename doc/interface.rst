@@ -340,7 +340,8 @@ register's width read as zero and are ignored on write.
 
 A window write takes effect exactly for the snoops accepted after the write's
 handshake cycle. Snoops accepted in or before that cycle are matched against
-the old value.
+the old value. Newer snoops wait in their input buffers until the write is
+done, which takes a few cycles while the older ones are matched.
 
 Fences
 ~~~~~~

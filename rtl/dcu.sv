@@ -129,7 +129,7 @@ module dcu
   logic [ADDR_BITS-1:0] window_write_data;
   logic [7:0] window_read_reg;
   logic [63:0] window_read_data;
-  logic dispatch_block;
+  logic [1:0] dispatch_block;
   logic [1:0] snoop_hit;
   logic [BANKS-1:0] queue_push0;
   logic [BANKS-1:0] queue_push1;

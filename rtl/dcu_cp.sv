@@ -1,8 +1,8 @@
 // Command channel: takes one packet at a time, carries it out and returns
 // exactly one response. A write waits until every snoop that was in the
-// snoop FIFOs when the packet was taken has been popped, then updates the
-// register in a cycle with no pops, so the new window applies to every later
-// snoop. A fence is handed to the fence unit and answered when it completes.
+// snoop FIFOs when the packet was taken has been popped, and then updates the
+// register in a cycle in which no snoop is popped. A fence is handed to the
+// fence unit and answered when it completes.
 module dcu_cp
   import dcu_pkg::*;
 (
@@ -34,7 +34,7 @@ module dcu_cp
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]          window_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                 dispatch_block,
+  output logic [1:0]           dispatch_block,
 
   // Fence and status
   output logic                 fence_start,
@@ -130,7 +130,10 @@ module dcu_cp
   assign window_write = active & op_write & drained;
   assign window_write_reg = packet_reg;
   assign window_write_data = packet_value;
-  assign dispatch_block = window_write;
+  // A channel whose older snoops have all been matched holds its newer ones
+  // until the write, so that none of them sees the old window.
+  assign dispatch_block[0] = active & op_write & (older[0] == 2'd0);
+  assign dispatch_block[1] = active & op_write & (older[1] == 2'd0);
   assign ack_error_clear = window_write & (packet_reg == REG_STATUS) & packet_value[0];
 
   // Fence

@@ -45,7 +45,7 @@ module dcu_snoop_in
   end
 
   // Head register
-  // The source depends only on the occupancy, so the late head_pop reaches
+  // The source depends only on the occupancy. The late head_pop then reaches
   // nothing but the clock-gate enable.
   logic head_load;
   logic head_clk;

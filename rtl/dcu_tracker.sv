@@ -209,10 +209,10 @@ module dcu_tracker
   assign retire = head_ready & (~head_poison | poison_grant);
 
   // Head fields
-  // We keep a copy of the head entry's address and cluster in flops, so the
-  // output stage gets the poison invalidation without the entry mux in its
-  // path. The copy is reloaded from the next entry on retirement, or from
-  // the fill port when that entry is being written in the same cycle.
+  // We keep a copy of the head entry's address and cluster in flops to keep
+  // the entry mux out of the output stage's path. The copy is reloaded from
+  // the next entry on retirement, or from the fill port when that entry is
+  // being written in the same cycle.
   logic [ADDR_BITS+3:0] next_fields;
   logic head_fields_load;
   logic head_fields_gclk;

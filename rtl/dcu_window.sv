@@ -23,7 +23,7 @@ module dcu_window
   // Snoop FIFO heads
   input  logic [1:0]           head_valid,
   input  line_addr_t           head_addr [2],
-  input  logic                 dispatch_block,
+  input  logic [1:0]           dispatch_block,
 
   // Bank queues
   input  logic [2:0]           queue_free [BANKS],
@@ -35,7 +35,7 @@ module dcu_window
 
   // Window registers
   // Base and limit have their own clock gates. During reset the gates are
-  // opened and the shared write data is forced to zero, so every register
+  // opened and the common write data is forced to zero. Every register then
   // reads back as zero without a reset term in each flop.
   line_addr_t base [WINDOWS];
   line_addr_t limit [WINDOWS];
@@ -141,7 +141,7 @@ module dcu_window
     assign bank_select[1][b] = bank[1] == 2'(b);
   end
 
-  assign go = head_valid & {2{~dispatch_block}};
+  assign go = head_valid & ~dispatch_block;
 
   // Channel 0 can push when its bank has a free slot. Channel 1 needs two
   // free slots when channel 0 pushes into the same bank in this cycle.
@@ -175,6 +175,6 @@ module dcu_window
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) (queue_push0 == '0) || head_pop[0]);
   assert property (@(posedge clk) disable iff (!rst_n) (queue_push1 == '0) || head_pop[1]);
-  assert property (@(posedge clk) disable iff (!rst_n) !dispatch_block || (head_pop == 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n) (head_pop & dispatch_block) == 2'b00);
 
 endmodule
