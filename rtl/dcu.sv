@@ -78,10 +78,24 @@ module dcu
   assign clk_south = group_clk[2];
   assign clk_north = group_clk[3];
 
+  // Each group holds a quarter of the flops within 10% at 24, 32 and 48
+  // tracker entries. Entries past the 28th spread over the other groups,
+  // and the banks' queues and result FIFOs run on the band's groups.
   logic [WINDOWS-1:0] window_clk;
   logic [TRACKER_ENTRIES-1:0] entry_clk;
   assign window_clk = {WINDOWS{group_clk[0]}};
-  assign entry_clk = {TRACKER_ENTRIES{group_clk[1]}};
+
+  for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : g_entry_clk
+    if (e < 28) begin : g_track
+      assign entry_clk[e] = group_clk[1];
+    end else if (e < 36) begin : g_front
+      assign entry_clk[e] = group_clk[0];
+    end else if (e < 42) begin : g_south
+      assign entry_clk[e] = group_clk[2];
+    end else begin : g_north
+      assign entry_clk[e] = group_clk[3];
+    end
+  end
 
   // Intake control
   logic [BANKS-1:0] sweep_done;
@@ -216,6 +230,7 @@ module dcu
       .BANK(b)
     ) u_bank (
       .clk              (b < 2 ? clk_south : clk_north),
+      .queue_clk        (b < 2 ? clk_track : clk_front),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .test_mode        (test_mode),

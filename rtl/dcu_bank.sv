@@ -10,7 +10,10 @@ module dcu_bank
 #(
   parameter int BANK = 0
 ) (
+  // The snoop queue, the fill holding register and the result FIFO sit in
+  // the band and may run on another stagger group's clock (queue_clk).
   input  logic                          clk,
+  input  logic                          queue_clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic                          test_mode,
@@ -137,7 +140,7 @@ module dcu_bank
   assign queue_after_push0 = queue_kept | queue_slot0;
   assign queue_slot1 = {QUEUE_DEPTH{push1}} & ~queue_after_push0 & {queue_after_push0[QUEUE_DEPTH-2:0], 1'b1};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       queue_filled <= '0;
       queue_free <= 3'(QUEUE_DEPTH);
@@ -173,7 +176,7 @@ module dcu_bank
     end
 
     dcu_icg u_entry_gate (
-      .clk    (clk),
+      .clk    (queue_clk),
       .enable (queue_slot0[i] | queue_slot1[i] | shift),
       .scan_en(scan_en),
       .gclk   (entry_clk)
@@ -194,7 +197,7 @@ module dcu_bank
   assign fill_take = fill_valid & (bank_of(fill_addr) == BANK_ID) & (~hold_valid | start_fill);
 
   dcu_icg u_hold_gate (
-    .clk    (clk),
+    .clk    (queue_clk),
     .enable (fill_take),
     .scan_en(scan_en),
     .gclk   (hold_clk)
@@ -206,7 +209,7 @@ module dcu_bank
     hold.index <= fill_index;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
@@ -231,7 +234,7 @@ module dcu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       snoops_ahead <= '0;
     end else if (fill_take) begin
@@ -643,7 +646,7 @@ module dcu_bank
   assign result_kept = result_take ? (result_filled >> 1) : result_filled;
   assign result_slot = {RESULT_DEPTH{update_result}} & ~result_kept & {result_kept[RESULT_DEPTH-2:0], 1'b1};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       result_filled <= '0;
     end else begin
@@ -666,7 +669,7 @@ module dcu_bank
     end
 
     dcu_icg u_entry_gate (
-      .clk    (clk),
+      .clk    (queue_clk),
       .enable (result_slot[i] | shift),
       .scan_en(scan_en),
       .gclk   (entry_clk)
@@ -697,7 +700,7 @@ module dcu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       result_room <= 1'b1;
     end else if (compare_result) begin

@@ -2,7 +2,7 @@
 package dcu_pkg;
 
   // Sizing
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 24;
   localparam int TRACKER_INDEX_BITS = $clog2(TRACKER_ENTRIES);
   localparam int FILL_WINDOW_CYCLES = 64;
 

@@ -1428,7 +1428,11 @@ module dcu_tb;
 
   // Preload lines, each held by one or two clusters
   task automatic preload(line_t first, int count, int second_every);
+    // Offer the fills a few at a time, so that the liveness bound counts
+    // from when a fill is offered, whatever the tracker's size.
     for (int i = 0; i < count; i++) begin
+      while (fill_queue.size() >= 4)
+        cycle();
       offer_fill(first + 42'(i), 4'(i % 16));
       if (second_every > 0 && i % second_every == 0)
         offer_fill(first + 42'(i), 4'((i + 5) % 16));
