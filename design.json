@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=3", "+test=directed", "+test=overtaking", "+test=overflow", "+test=burst", "+test=reset", "+test=shift"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=3", "+test=directed", "+test=overtaking", "+test=overflow", "+test=burst", "+test=reset", "+test=shift", "+test=banks"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dcu_model.py",

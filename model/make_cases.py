@@ -314,6 +314,53 @@ def buffered_case(unit):
     unit.run(seg)
 
 
+def uneven_window_case(unit):
+    # A window write while older snoops wait in one input buffer and not the
+    # other (two and none), then in both (one and two). Bank 2 is backed up
+    # behind a stalled output, so its snoops wait in the buffers.
+    bank = 2
+    first_stall = [main_line(bank, 0x80 + n, 9) for n in range(11)]
+    second_stall = [main_line(bank, 0x8B + n, 9) for n in range(12)]
+    older = [line_of(tag_of(SWITCHED_BASE) + 1, 0x21 + n, bank) for n in range(3)]
+    newer = [line_of(tag_of(SWITCHED_BASE) + 1, 0x31 + n, n % 2) for n in range(4)]
+    seg = Segment("uneven lines")
+    fills = [(addr, 1) for addr in first_stall + second_stall]
+    fills += [(addr, 2 + n) for n, addr in enumerate(older + newer)]
+    fill_all(seg, fills)
+    unit.run(seg)
+
+    # Disable window 5 with two older snoops of it waiting on channel 0 and
+    # channel 1 empty. The newer snoop on channel 1 must wait for the write.
+    enabled = enable_mask(WINDOWS)
+    seg = Segment("window uneven", output_slack=150)
+    seg.inv_ready(0, 0)
+    for n, addr in enumerate(first_stall):
+        seg.snoop(2 + n, 0, addr, hold=150, wait=150)
+    seg.snoop(13, 0, older[0], hold=24, wait=150)
+    seg.snoop(14, 0, older[1], hold=24, wait=150)
+    seg.write(50, REG_WIN_ENABLE, enabled & ~(1 << 5), hold=0)
+    seg.snoop(51, 1, newer[0], wait=150)
+    seg.snoop(52, 0, newer[1], hold=150, wait=150)
+    seg.inv_ready(70, 1)
+    unit.run(seg)
+
+    # Enable it again with one older snoop waiting on channel 0 and two on
+    # channel 1, the second of those in window 5 and so still unmatched
+    seg = Segment("window uneven back", output_slack=150)
+    seg.inv_ready(0, 0)
+    for n, addr in enumerate(second_stall[:11]):
+        seg.snoop(2 + n, 1, addr, hold=150, wait=150)
+    seg.snoop(13, 1, second_stall[11], hold=24, wait=150)
+    seg.snoop(14, 1, older[2], hold=24, wait=150)
+    seg.snoop(30, 0, first_stall[0], wait=150)
+    seg.write(50, REG_WIN_ENABLE, enabled, hold=0)
+    seg.snoop(51, 0, newer[2], wait=150)
+    seg.snoop(52, 1, newer[3], hold=150, wait=150)
+    seg.snoop(53, 0, newer[0], hold=150, wait=150)
+    seg.inv_ready(70, 1)
+    unit.run(seg)
+
+
 def late_poison_case(unit):
     bank = 2
     stall, cluster = stall_lines(bank, 0xA0, 30, 1)
@@ -421,6 +468,28 @@ def hazard_case(unit):
     unit.run(seg)
 
 
+def evict_burst_case(unit):
+    # A full set in every bank takes eight evicting fills on consecutive
+    # cycles, so each fill reads the tag and sharer rows that the one before
+    # it is still writing back.
+    lines = {bank: [main_line(bank, 0x58, n) for n in range(16)] for bank in range(4)}
+    seg = Segment("evict burst lines")
+    fill_all(seg, [(lines[bank][n], n) for bank in range(4) for n in range(8)])
+    unit.run(seg)
+
+    seg = Segment("evict burst")
+    for bank in range(4):
+        for n in range(8, 16):
+            seg.fill(20 * bank + n - 8, lines[bank][n], n, hold=200)
+    unit.run(seg)
+
+    seg = Segment("evict burst check")
+    for bank in range(4):
+        for n, addr in enumerate(lines[bank]):
+            seg.snoop(40 * bank + 2 * n, 0, addr, hold=300, wait=300)
+    unit.run(seg)
+
+
 def stalled_banks_case(unit):
     # Every bank backs up behind a stalled output, from both channels
     lines = [main_line(bank, 0xD0 + n, 7) for n in range(10) for bank in range(4)]
@@ -487,11 +556,13 @@ def directed(entries):
     meeting_case(unit)
     window_write_case(unit)
     buffered_case(unit)
+    uneven_window_case(unit)
     late_poison_case(unit)
     fence_cases(unit)
     tracker_case(unit)
     stride_case(unit)
     hazard_case(unit)
+    evict_burst_case(unit)
     stalled_banks_case(unit)
     status_case(unit)
     closing_case(unit)

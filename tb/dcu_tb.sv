@@ -418,6 +418,7 @@ module dcu_tb;
   int snoop_cycle [line_t];
   int latency_worst = 0;
   int latency_count = 0;
+  int exact_cycle [line_t];
 
   // ---------------------------------------------------------------------
   // Model bookkeeping
@@ -436,6 +437,7 @@ module dcu_tb;
       acks_sent[c] = 0;
     end
     expectations.delete();
+    exact_cycle.delete();
     for (int n = 0; n < 16; n++) begin
       win_base[n] = '0;
       win_limit[n] = '0;
@@ -759,6 +761,13 @@ module dcu_tb;
       if (now - snoop_cycle[addr] != 7)
         fail($sformatf("uncontended snoop of %h: inv_valid in cycle %0d, expected cycle 7", addr, now - snoop_cycle[addr]));
       snoop_cycle.delete(addr);
+    end
+
+    // Invalidations whose cycle the test knows exactly
+    if (exact_cycle.exists(addr)) begin
+      if (now != exact_cycle[addr])
+        fail($sformatf("invalidation %h in cycle %0d, expected in cycle %0d", addr, now, exact_cycle[addr]));
+      exact_cycle.delete(addr);
     end
 
     if (checking)
@@ -1141,18 +1150,35 @@ module dcu_tb;
   // that the checks exist once in the compiled bench.
   event cycle_done;
 
+  // In test mode with scan_clk held low no flop may move, so the loop only
+  // compares the outputs with their values on entry and drives nothing.
+  bit frozen = 1'b0;
+  int frozen_cycles = 0;
+  logic [143:0] frozen_outputs;
+
+  function automatic logic [143:0] port_outputs();
+    return {snp0_ready, snp1_ready, fill_ready, inv_valid, inv_addr, inv_mask, cp_req_ready, cp_rsp_valid,
+            cp_rsp_data, scan_out};
+  endfunction
+
   always @(negedge core_clk) begin
-    sample();
-    if (live)
-      check_outputs();
-    if (case_active)
-      dispatch_records();
-    cluster_reads();
-    drive();
-    account();
-    cluster_installs();
-    end_of_cycle();
-    now++;
+    if (frozen) begin
+      frozen_cycles++;
+      if (port_outputs() !== frozen_outputs)
+        fail($sformatf("outputs changed after %0d core_clk cycles in test mode with scan_clk low", frozen_cycles));
+    end else begin
+      sample();
+      if (live)
+        check_outputs();
+      if (case_active)
+        dispatch_records();
+      cluster_reads();
+      drive();
+      account();
+      cluster_installs();
+      end_of_cycle();
+      now++;
+    end
     if (errors >= MAX_ERRORS)
       finish_run();
     ->cycle_done;
@@ -1531,12 +1557,81 @@ module dcu_tb;
     end
     wait_quiet();
     track_latency = 1'b0;
-    closing_checks();
     $display("latency: %0d uncontended snoops of held lines, both channels, worst %0d cycles", latency_count,
              latency_worst);
     $display("FIGURE inv_latency_cycles %0d", latency_worst);
     if (latency_count != lines.size())
       fail($sformatf("%0d of %0d latency snoops produced an invalidation", latency_count, lines.size()));
+
+    latency_evictions();
+    latency_groups();
+    closing_checks();
+    if (exact_cycle.num() > 0)
+      fail($sformatf("%0d invalidations with a known cycle never came", exact_cycle.num()));
+  endtask
+
+  // A fill's lookup enters its bank in cycle 1 like a snoop's, so an
+  // uncontended fill into a full set sends its back-invalidation in cycle 7.
+  // Each bank's victim pointer is still at way 0, which holds the first
+  // line filled.
+  task automatic latency_evictions();
+    line_t victim;
+    line_t filled;
+    int due;
+    predict = 1'b0;
+    for (int b = 0; b < 4; b++)
+      for (int way = 0; way < 8; way++)
+        offer_fill(line_of(BASE[41:10] + 32'(way), 8'h33, 2'(b)), 4'(way));
+    wait_quiet();
+    for (int b = 0; b < 4; b++) begin
+      victim = line_of(BASE[41:10], 8'h33, 2'(b));
+      filled = line_of(BASE[41:10] + 32'd8, 8'h33, 2'(b));
+      due = now + 2;
+      offer_fill(filled, 4'd9, 2, AT_DUE);
+      add_expectation(3 * b + 2, victim, 16'h0001, '0, 1'b0, 1'b0, 0);
+      exact_cycle[victim] = due + 7;
+      run_cycles(20);
+    end
+    wait_quiet();
+    $display("latency: 4 fills into full sets, each back-invalidation in cycle 7");
+  endtask
+
+  // Four snoops to one bank, as two pairs in consecutive cycles, start their
+  // lookups in four consecutive cycles when no write-back or set is in the
+  // way, so the k-th in bank order sends its invalidation in cycle 7 + k.
+  // Every mix of held and empty lines is tried in every bank.
+  function automatic line_t group_line(int bank, int mix, int k);
+    return line_of(BASE[41:10] + 32'd40, 8'(8'h40 + 4 * mix + k), 2'(bank));
+  endfunction
+
+  task automatic latency_groups();
+    int first;
+    int hits = 0;
+    predict = 1'b1;
+    for (int b = 0; b < 4; b++)
+      for (int mix = 1; mix < 16; mix++)
+        for (int k = 0; k < 4; k++)
+          if (mix[k]) begin
+            while (fill_queue.size() >= 4)
+              cycle();
+            offer_fill(group_line(b, mix, k), 4'(mix));
+          end
+    wait_quiet();
+    for (int b = 0; b < 4; b++)
+      for (int mix = 1; mix < 16; mix++) begin
+        first = now + 1;
+        for (int k = 0; k < 4; k++) begin
+          offer_snoop(k % 2, group_line(b, mix, k), 1 + k / 2, AT_DUE);
+          if (mix[k]) begin
+            exact_cycle[group_line(b, mix, k)] = first + 7 + k;
+            hits++;
+          end
+        end
+        run_cycles(20);
+      end
+    wait_quiet();
+    $display("latency: %0d groups of four snoops to one bank, %0d invalidations each in cycle 7 + its place", 4 * 15,
+             hits);
   endtask
 
   // Random traffic on a small pool of lines, with evicting sets
@@ -1753,6 +1848,162 @@ module dcu_tb;
     closing_checks();
   endtask
 
+  // Hot sets under output stalls. In each round one bank, or all four, gets
+  // sets with four lines that are snooped and four others that are filled
+  // while the snoops run, so lookups of one set follow each other closely
+  // and no set holds more than eight lines. inv_ready stays low for long
+  // stretches, so the result FIFOs, bank queues and input buffers fill up
+  // and both channels wait on the same bank. A check pass then snoops every
+  // line again: a filled line must name exactly its clusters and a snooped
+  // line nothing, so a row update lost in a read-modify-write shows.
+  line_t hot_snooped [$];
+  line_t hot_filled [$];
+  line_t plan0 [$];
+  line_t plan1 [$];
+  int stall_style = 0;
+  int stall_left = 0;
+  localparam int ALL_BANKS = 4;
+
+  function automatic line_t hot_line(int round, int bank, int set_number, int k);
+    return line_of(BASE[41:10] + 32'(256 + 8 * round + k), 8'(8'h11 + 23 * set_number), 2'(bank));
+  endfunction
+
+  // An in-window line that no cluster holds, or a line outside every window
+  function automatic line_t miss_line(int bank);
+    if (chance(50))
+      return line_of(BASE[41:10] + 32'(768 + pick(256)), 8'(random32()), 2'(bank));
+    return BASE + 42'h100_0000 + 42'(random32());
+  endfunction
+
+  function automatic void shuffle(ref line_t lines [$]);
+    line_t swap;
+    int other;
+    for (int i = lines.size() - 1; i > 0; i--) begin
+      other = pick(i + 1);
+      swap = lines[i];
+      lines[i] = lines[other];
+      lines[other] = swap;
+    end
+  endfunction
+
+  // Split the lines over both channels, with misses between them
+  function automatic void plan_snoops(ref line_t lines [$], input int focus);
+    plan0.delete();
+    plan1.delete();
+    foreach (lines[i]) begin
+      if (chance(35)) begin
+        if (chance(50))
+          plan0.push_back(miss_line(focus == ALL_BANKS ? pick(4) : focus));
+        else
+          plan1.push_back(miss_line(focus == ALL_BANKS ? pick(4) : focus));
+      end
+      if (chance(50))
+        plan0.push_back(lines[i]);
+      else
+        plan1.push_back(lines[i]);
+    end
+  endfunction
+
+  // inv_ready: low for 20 to 80 cycles, then high for one to three cycles
+  // or, in the second style, for ten
+  function automatic void stall_step();
+    if (stall_left > 0) begin
+      stall_left--;
+      return;
+    end
+    if (inv_ready_pct == 0) begin
+      inv_ready_pct = 100;
+      stall_left = (stall_style == 1) ? 9 : pick(3);
+    end else begin
+      inv_ready_pct = 0;
+      stall_left = 20 + pick(60);
+    end
+  endfunction
+
+  task automatic stress_pass(bit with_fills);
+    line_t fill_plan [$];
+    logic [3:0] fill_clusters [$];
+    if (with_fills)
+      foreach (hot_filled[i]) begin
+        fill_plan.push_back(hot_filled[i]);
+        fill_clusters.push_back(4'(random32()));
+        if (chance(40)) begin
+          fill_plan.push_back(hot_filled[i]);
+          fill_clusters.push_back(4'(random32()));
+        end
+      end
+    inv_ready_pct = 0;
+    stall_left = 10 + pick(20);
+    while (plan0.size() + plan1.size() + fill_plan.size() > 0 || !traffic_done()) begin
+      if (snoops_waiting(0) == 0 && plan0.size() > 0)
+        offer_snoop(0, plan0.pop_front());
+      if (snoops_waiting(1) == 0 && plan1.size() > 0)
+        offer_snoop(1, plan1.pop_front());
+      if (fill_queue.size() == 0 && fill_plan.size() > 0 && chance(60))
+        offer_fill(fill_plan.pop_front(), fill_clusters.pop_front());
+      stall_step();
+      cycle();
+      if (errors > 0)
+        return;
+    end
+    inv_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  task automatic banks_round(int round, int focus);
+    int sets = (focus == ALL_BANKS) ? 2 : 6;
+    hot_snooped.delete();
+    hot_filled.delete();
+    for (int b = 0; b < 4; b++)
+      if (focus == ALL_BANKS || focus == b)
+        for (int n = 0; n < sets; n++)
+          for (int k = 0; k < 4; k++) begin
+            hot_snooped.push_back(hot_line(round, b, n, k));
+            hot_filled.push_back(hot_line(round, b, n, 4 + k));
+          end
+
+    // Preload the snooped lines, some of them for two clusters
+    foreach (hot_snooped[i]) begin
+      while (fill_queue.size() >= 4)
+        cycle();
+      offer_fill(hot_snooped[i], 4'(random32()));
+      if (chance(30))
+        offer_fill(hot_snooped[i], 4'(random32()));
+    end
+    wait_quiet();
+
+    // Snoops of the held lines while the other lines of their sets fill
+    shuffle(hot_snooped);
+    plan_snoops(hot_snooped, focus);
+    stress_pass(1'b1);
+
+    // Check pass, under the same stalls
+    foreach (hot_snooped[i])
+      hot_filled.push_back(hot_snooped[i]);
+    shuffle(hot_filled);
+    plan_snoops(hot_filled, focus);
+    stress_pass(1'b0);
+  endtask
+
+  task automatic test_banks();
+    int focus [8] = '{3, 0, 3, 1, ALL_BANKS, 3, 2, 3};
+    set_window(0, BASE, BASE + 42'hF_FFFF);
+    predict = 1'b1;
+    checking = 1'b1;
+    junk_inputs = 1'b1;
+    ack_min = 1;
+    ack_max = 6;
+    for (int round = 0; round < 8 && errors == 0; round++) begin
+      stall_style = round % 2;
+      banks_round(round, focus[round]);
+    end
+    if (errors > 0)
+      return;
+    closing_checks();
+    $display("banks: %0d snoops, %0d fills, %0d invalidations in 8 rounds of hot sets with inv_ready low for long stretches",
+             count_snoops, count_fills, count_invs);
+  endtask
+
   // Scan clock pulses and the test protocol
   real scan_period = 5.0;
   real last_scan_fall = 0.0;
@@ -1814,6 +2065,60 @@ module dcu_tb;
       offer_snoop(i % 2, held[i]);
     wait_quiet();
     $display("shift: three capture pulses with dead periods kept the directory (6 invalidations as before)");
+
+    // core_clk keeps running in test mode while scan_clk is held low. Every
+    // input offers a transfer and an invalidation waits in the output
+    // register, yet no output may move and nothing may be taken.
+    inv_ready_pct = 0;
+    offer_snoop(0, held[6]);
+    while (!inv_valid_now && errors == 0)
+      cycle();
+    run_cycles(3);
+    core_clk_run = 1'b0;
+    #(period_ns * 2.0);
+    test_mode = 1'b1;
+    #(scan_period);
+    if (!(inv_valid && snp0_ready && snp1_ready && fill_ready && cp_req_ready))
+      bench_error("test mode entered without the readies up and an invalidation waiting");
+    frozen_outputs = port_outputs();
+    frozen = 1'b1;
+    snp0_valid = 1'b1;
+    snp0_addr = held[7];
+    snp1_valid = 1'b1;
+    snp1_addr = held[8];
+    fill_valid = 1'b1;
+    fill_addr = held[9];
+    fill_cluster = 4'd13;
+    cp_req_valid = 1'b1;
+    cp_req_op = OP_READ;
+    cp_req_data = {REG_INFO, 56'd0};
+    inv_ready = 1'b1;
+    cp_rsp_ready = 1'b1;
+    inv_ack = '1;
+    core_clk_run = 1'b1;
+    run_cycles(40);
+    core_clk_run = 1'b0;
+    #(period_ns * 2.0);
+    snp0_valid = 1'b0;
+    snp1_valid = 1'b0;
+    fill_valid = 1'b0;
+    cp_req_valid = 1'b0;
+    inv_ready = 1'b0;
+    cp_rsp_ready = 1'b0;
+    inv_ack = '0;
+    test_mode = 1'b0;
+    #(scan_period);
+    frozen = 1'b0;
+    core_clk_run = 1'b1;
+
+    // Back in functional mode the unit carries on where it stopped
+    inv_ready_pct = 100;
+    for (int i = 7; i < 12; i++)
+      offer_snoop(i % 2, held[i]);
+    wait_quiet();
+    read_register(REG_STATUS);
+    $display("shift: %0d core_clk cycles in test mode with scan_clk low moved no output, and the unit went on after",
+             frozen_cycles);
 
     // Shift with an alternating pattern and a capture every 100 cycles
     core_clk_run = 1'b0;
@@ -1918,6 +2223,7 @@ module dcu_tb;
         "burst": test_burst();
         "reset": test_reset();
         "shift": test_shift();
+        "banks": test_banks();
         default: bench_error({"unknown test ", test_name});
       endcase
     if (errors == 0 && open_expectations() > 0)
