@@ -206,7 +206,9 @@ or whose sharer set is empty, produces nothing.
 
 Both channels may be accepted in one cycle. The unit sustains one snoop lookup
 per cycle in total and sends one invalidation per cycle while ``inv_ready`` is
-high.
+high. Snoops that reach one bank together are looked up one per cycle in
+order, so without other contention the k-th of them (counting from 0) raises
+``inv_valid`` in cycle 7 + k.
 
 Fills
 ~~~~~
@@ -217,7 +219,9 @@ the cluster reads L from memory and installs it. The fill then looks up the
 directory. If L is present, c joins its sharers. If L is absent, L takes the
 lowest free way of its set (a way with an empty sharer set), or, with no way
 free, the way named by the bank's round-robin victim pointer. The old line of
-that way (the victim) is sent as a back-invalidation to its sharers.
+that way (the victim) is sent as a back-invalidation to its sharers. Without
+contention the back-invalidation raises ``inv_valid`` in cycle 7 after the
+fill's handshake.
 
 With ``TRACKER_ENTRIES`` entries the unit sustains ``TRACKER_ENTRIES / 64``
 fills per cycle. An entry accepted in cycle a can take a new fill from cycle

@@ -1,0 +1,346 @@
+Clarkston-DCU protocol models
+=============================
+
+Two Murphi models check the coherence protocol of the unit. The message model
+follows snoops, fills, invalidations, acknowledges, window writes and fences
+between the memory fabric, the unit and the clusters, one transaction step at a
+time. The pipeline model follows one directory bank cycle by cycle, with its
+queues, macros, write-back buffers, tracker, output stage, acknowledge counts
+and fence phases, and with only the stalls that the specification states.
+Both are checked with rumur by ``make model`` (``model/murphi/run.sh``),
+outside CI. A run takes about ten minutes on four threads, most of it spent
+compiling the generated checkers.
+
+The models stop at the smallest size at which requests collide. Each keeps
+the fixes of the design review as constants, and ``run.sh`` switches every
+fix off once in a copy of the model and requires the checker to fail with the
+expected property, so each fix is seen to matter and each check is seen to
+fail.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Property
+     - Meaning
+     - Checked as
+   * - Ownership
+     - A cluster that holds a line is listed for it in the directory, has a fill
+       of that line in the tracker, or has an invalidation of it on the way (in
+       a result queue, the output buffer or register, or received and not yet
+       taken). In the pipeline model the directory is the macro rows with the
+       write-back buffers laid over them.
+     - invariant
+   * - Data
+     - When a fence responds, no cluster holds, or is being sent, data that was
+       read before a write whose snoop was accepted before the fence. In the
+       pipeline model this includes snoops accepted in the cycle after the
+       fence's handshake.
+     - assertion at the response
+   * - Order
+     - Each cluster acknowledges its invalidations in the order they reach it,
+       and its outstanding count equals the invalidations in the output
+       register or sent and not yet acknowledged. The count never passes its
+       limit.
+     - invariant and assertion
+   * - Deadlock freedom
+     - In the message model every state except a drained unit has a next
+       step. In the pipeline model a cycle in which no request arrives, every
+       fill window that may end ends, and the cluster side takes every
+       invalidation and acknowledges all it owes, always changes the state of
+       a unit that is not drained.
+     - rumur's deadlock check (message), assertion (pipeline)
+
+Every message is received by a rule that checks the receiver's state, so a
+message that a state does not expect stops the run. Examples are an
+acknowledge with nothing outstanding, fill data for a line that the cluster is
+not filling, a push into a full result queue or output buffer, and a row lost
+from a full write-back buffer. Each model also lists situations that must be
+reached (rumur ``cover``), such as an eviction, a held invalidation at the
+count limit and a fence waiting for a poison invalidation. A cover that is not
+reached fails the run.
+
+Message model
+-------------
+
+The message model (``model/murphi/dcu_messages.m``) has one bank with one set
+of one way, so a fill of the second line evicts the first. A directory lookup
+is one atomic step, and the bank takes either its snoop-queue head or the
+oldest fill that is waiting, so any order the scheduler may choose is
+explored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Clusters, lines
+     - 2 and 2, as scalarsets, so symmetric states are merged
+   * - Windows
+     - one per line, all enabled at the start
+   * - Snoop input FIFO, bank queue, result queue, output buffer
+     - 2 entries each
+   * - Tracker
+     - 2 entries
+   * - Outstanding limit
+     - 2 per cluster, standing for 255
+   * - Requests
+     - three fills and one write, or two fills and three writes (both start
+       states in one run), one fence, two window writes
+
+A cluster reads the fill data at the fill's handshake, which gives a write the
+widest window to make it stale. The data arrives at any time before the entry
+retires, since the fill window is shorter than an entry's life. A cluster may
+evict a held line without notice. An invalidation drops a held copy and leaves
+a fill in flight alone, and every invalidation is acknowledged in order. A
+write is visible to fill reads no later than its snoop's handshake. The driver
+disables a window only when no cluster holds or is filling a line in it, and
+starts no fill in a disabled window.
+
+The model leaves out cycle timing, the second snoop channel, more banks, sets
+and ways, window ranges (each window is one line), the acknowledge register,
+reset and the sweep, registers other than the windows, and two fills of one
+line by one cluster at the same time.
+
+Pipeline model
+--------------
+
+The pipeline model (``model/murphi/dcu_pipeline.m``) fires one rule per
+``core_clk`` cycle, or two when a request arrives (the first latches it). It
+holds the snoop input FIFO with its registered ready, the bank queue, the
+scheduler with the set hazard, the forced write-back and the result-slot rule,
+two tag macros of one way each and the sharer macro with their arrays and
+one-row write-back buffers, the round-robin victim pointer, the result queue,
+the tracker with poison and retirement, the output arbiter, buffer and
+register with ``inv_ready`` as load enable, the outstanding counts with the
+registered ``inv_ack``, and the fence phases A to E. The macros are read at
+the end of cycle 2 and their rows compared as they leave cycle 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Clusters
+     - 2
+   * - Bank
+     - one, 2 sets of 2 ways, lines 0 to 2 in set 0 and line 3 in set 1
+   * - Snoop input FIFO, bank queue, result queue, output buffer
+     - 2 entries each
+   * - Tracker
+     - 2 entries
+   * - Outstanding limit
+     - 1 per cluster, standing for 255
+   * - Start states
+     - empty directory, or set 0 full with line 0 held by cluster 0 and line 1
+       by cluster 1
+   * - Requests
+     - one fill and up to three snoops, or two fills and one snoop, one fence
+
+In every cycle the environment chooses the snoop, the fill, the fence, the end
+of a fill window, ``inv_ready`` and each cluster's acknowledge. The scheduler's
+pick when a snoop and a fill can both start, and the arbiter's pick when a bank
+result and a poison request both wait, are free. The 64-cycle fill window is
+far longer than a lookup, so it may end in any cycle after the entry's lookup
+is done, oldest entry first, and the data arrives in that cycle.
+
+The model leaves out the second snoop channel and its same-cycle push, the
+window match and window writes (every snoop hits a window), the other three
+banks and the arbitration among them, three lookups in flight (with two sets
+the set hazard allows two, and the result queue has two entries against the
+RTL's four), cluster evictions, a fill window that ends before the lookup is
+done (this only hands the data over sooner), reset and the sweep, and every
+command but the fence.
+
+Decisions taken in the models
+-----------------------------
+
+The plan leaves these points open, and the models take the choice below. The
+last column says where the project's documents already state it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - Point
+     - Decision
+     - Stated in
+   * - Scheduler pick between snoop and fill
+     - Free in both models, which covers alternation.
+     - specification
+   * - Invalidation of a line whose fill is in flight
+     - The cluster keeps the fill and acknowledges. The data is kept when it
+       arrives, so only the poison invalidation removes it.
+     - not yet
+   * - Snoop and fill of one line in one cycle
+     - The write counts as later than the fill's data read, so the snoop must
+       poison the fill.
+     - interface
+   * - Snoop or fill in the cycle after a fence's handshake
+     - Intake closes from the second cycle after the handshake, and such work
+       is covered by the fence.
+     - interface
+   * - Owed count taken in phase D
+     - The count after the acknowledge used in that cycle. An invalidation that
+       enters the output register in that cycle is not owed.
+     - not yet
+   * - Hold at the count limit
+     - Uses the registered count, which still includes an invalidation leaving
+       the register in that cycle. This costs one cycle at the limit.
+     - interface
+   * - Write-back
+     - Every buffered row is written in any cycle in which the bank starts no
+       read.
+     - specification
+   * - Victim pointer
+     - Advances only when the victim is taken from it, not when a free way is
+       used.
+     - not yet
+   * - Retirement
+     - A head entry may retire at the end of the cycle in which its window
+       ends. Retirement follows registered state, so a poison bit set in the
+       retiring cycle is lost. The data has arrived by then and the entry's
+       lookup is done, so a later invalidation still finds the cluster.
+     - not yet
+   * - Phase B in the cycle a poisoned head is granted
+     - The granted poison invalidation belongs to P (see below).
+     - not yet
+
+Counterexamples under the plan
+------------------------------
+
+A fill overtakes an older snoop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the poison compare only where the plan puts it, and no order between a
+bank's snoops and fills, both models lose a line from the directory. Pipeline
+trace, empty directory:
+
+1. Cycle 0: snoop of line 0 accepted.
+2. Cycle 1: fill of line 0 for cluster 0 accepted. The snoop leaves its input
+   FIFO in the same cycle and is compared before the fill's entry exists.
+3. Cycle 2: both lookups may start and the scheduler takes the fill, which
+   adds cluster 0.
+4. Cycle 7: the snoop's lookup starts after the fill's rows are written. It
+   hits, clears cluster 0 and sends its invalidation, which reaches cluster 0
+   in cycle 12 while its fill is still in flight, so the cluster keeps the fill.
+5. Cycle 12: the fill window ends and the unpoisoned entry retires. Cluster 0
+   holds line 0 and the directory does not list it, so a later write would not
+   reach it.
+
+The rule in the specification (Clarkston-DCU specification, Directory banks),
+that a fill waits until the snoops of its set that were queued when it reached
+the bank have started, removes it in both models
+(``FILL_WAITS_FOR_OLDER_SNOOPS``). A strict snoop-first scheduler would not,
+because the older snoop can wait behind another snoop whose set is blocked
+while the fill's set is free. An earlier version of both models closed the
+hole instead by comparing every granted snoop invalidation with the tracker,
+and also passed.
+
+Phase B misses a poison invalidation granted in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pipeline trace, empty directory:
+
+1. Cycle 0: snoop of line 0, fill of line 0 for cluster 0 and a fence accepted
+   together. The snoop poisons the fill in cycle 1.
+2. Cycles 1 to 10: the fill is looked up first, the snoop waits on the set
+   hazard, and its invalidation to cluster 0 enters the output register in
+   cycle 10, putting cluster 0 at its limit.
+3. Cycle 11: the fill window ends and the poisoned head is granted. Its
+   invalidation is held at the limit and goes into the output buffer, and
+   phase A ends in the same cycle, so the snapshot P no longer holds the entry.
+4. Cycles 12 to 14: phase C passes at once, cluster 0 owes only the snoop
+   invalidation, acknowledges it, and the fence responds while the poison
+   invalidation is only entering the register.
+
+Counting the granted poison invalidation as part of P removes it
+(``SNAPSHOT_TAKES_GRANTED_POISON``). Holding back poison grants in the cycle
+that phase A ends would do as well.
+
+Review cases
+------------
+
+Each fix from the Clarkston-DCU design review is switched off once, and the
+checker must fail. The traces below are the checker's, shortened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Case (design review)
+     - Constant, model
+     - Trace
+   * - S1, R1: counts taken before poisoned invalidations leave
+     - ``FENCE_WAITS_FOR_POISON``, both
+     - Message model. Cluster 1 fills line 1, a write to line 1 is accepted,
+       then a fence. The snoop poisons the fill and misses, the fill is looked
+       up, phase A ends and without phase C the owed counts are zero. The
+       fence responds while the stale data is still on its way.
+   * - S2: invalidation waiting in the output buffer
+     - ``FENCE_DRAINS_OUTPUT_BUFFER``, both
+     - Message model. As above, but the poisoned fill retires and its
+       invalidation waits in the output buffer when phase A ends. It is not
+       counted, and the fence responds while cluster 1 holds the stale line.
+   * - S3: fill waiting where snoops cannot see it
+     - ``FILL_WRITES_TRACKER_AT_HANDSHAKE``, both
+     - Pipeline model. Snoop, fill and fence in cycle 0. The fill waits a
+       cycle in an input register, the snoop leaves its FIFO in that cycle and
+       poisons nothing, its lookup misses, and nothing ever invalidates the
+       stale fill.
+   * - R8: count rising at the handshake
+     - ``COUNT_AT_REGISTER_LOAD``, pipeline
+     - Set 0 full. Snoop of line 2 and fill of line 2 for cluster 0 in cycle
+       0. The fill evicts line 0, whose back-invalidation to cluster 0 enters
+       the register uncounted. In the cycle it is taken, the fill's poison
+       invalidation, also for cluster 0, is loaded past the limit check, and
+       its handshake takes the count past the limit.
+   * - R9: window disabled while a cluster holds a line in it
+     - ``DRIVER_FLUSHES_BEFORE_DISABLE``, message
+     - Message model. Cluster 1 fills line 1, the window of line 1 is
+       disabled, a write to line 1 is dropped at the window, and a fence
+       completes while cluster 1 holds the old data.
+   * - Set hazard
+     - ``SET_HAZARD_CHECK``, pipeline
+     - Set 0 full. A fill of line 1 for cluster 0 and a snoop of line 0 read
+       set 0 in consecutive cycles. The snoop's row, built from the old read,
+       drops cluster 0 from line 1 when it is written.
+   * - Clusters that never acknowledge
+     - ``CLUSTERS_ACKNOWLEDGE``, both
+     - The deadlock check fires once the unit waits only for those
+       acknowledges.
+   * - Acknowledges that do not match invalidations
+     - ``ACKS_MATCH_INVALIDATIONS``, both
+     - The order invariant fails after the first acknowledge.
+
+Runs
+----
+
+``make model`` was run on the models as committed, with four threads. It
+printed a pass line for both models and for every failing copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Check time
+     - Result
+   * - Message
+     - 10,145,213
+     - 50,810,557
+     - 67 s
+     - no error, every cover reached
+   * - Pipeline
+     - 4,131,193
+     - 8,932,566
+     - 85 s
+     - no error, every cover reached
+
+Two larger runs were made once, outside ``run.sh``: the message model with
+three fills and two writes, and the pipeline model with two fills and two
+snoops.
