@@ -3,12 +3,15 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 THREADS ?= 8
+PLACE_ODB ?= build/flow/results/asap7/dcu/base/3_place.odb
+OPENROAD_PY = openroad -no_init -no_splash -exit -python
 
-.PHONY: all bench early model xcheck checks ci signoff clean
+.PHONY: all bench model xcheck xcheck-bad cells-check cells-check-bad checks checks-bad ci signoff clean
 
 all: place
 
-# Flow stages (synth, floorplan, place, cts, route, final) and their checks
+# Flow stages and their checks (synth, floorplan, place, ci-place,
+# floorplan-check, signoff-early, stagger, shift-hold, picture)
 include flow/flow.mk
 
 # Testbench, as sign-off runs it
@@ -19,20 +22,43 @@ bench:
 model:
 	bash model/murphi/run.sh
 
-# Four-state reset check in Icarus
+# Four-state reset check in Icarus, and the same on RTL with a reset removed
 xcheck:
 	bash scripts/xcheck.sh
 
-# Own checks of the targets that sign-off does not measure
-checks: xcheck floorplan-check
+xcheck-bad:
+	bash tests/cases/xcheck_bad/make_bad.sh build/xcheck_bad/copy
+	if XCHECK_OUT=build/xcheck_bad XCHECK_RTL_ROOT=build/xcheck_bad/copy bash scripts/xcheck.sh; then \
+		echo "four-state check passed RTL with a missing reset"; exit 1; fi
+
+# SLVT and hold-buffer shares, and the same on a database broken on purpose
+cells-check:
+	$(OPENROAD_PY) scripts/check_cells.py --odb $(PLACE_ODB)
+
+cells-check-bad:
+	mkdir -p build/cells_bad
+	$(OPENROAD_PY) tests/cases/cells_bad/make_bad.py $(PLACE_ODB) build/cells_bad/bad.odb > build/cells_bad/make.log
+	if $(OPENROAD_PY) scripts/check_cells.py --odb build/cells_bad/bad.odb > build/cells_bad/check.log 2>&1; then \
+		echo "cell check passed a bad database"; exit 1; fi
+	while read -r expected; do \
+		grep -qF "$$expected" build/cells_bad/check.log || { echo "missing failure: $$expected"; exit 1; }; \
+	done < tests/cases/cells_bad/expected.txt
+	grep FAIL build/cells_bad/check.log
+
+# Own checks of the targets that sign-off does not measure, on the placed database
+checks: xcheck floorplan-check cells-check stagger
+
+# Each own check seen to fail on a bad input
+checks-bad: xcheck-bad floorplan-check-bad cells-check-bad
 
 # Everything CI runs, in order
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off from a clean checkout
-signoff: final
+# Sign-off in full; the flow reaches placement so far, so the layout checks
+# have no routed database to read yet
+signoff: place
 	signoff run signoff/dcu.toml -j $(THREADS)
 
 clean:
-	rm -rf build/flow build/signoff* build/xcheck
+	rm -rf build/flow build/signoff* build/xcheck* build/cells_bad

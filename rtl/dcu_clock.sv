@@ -4,7 +4,7 @@
 module dcu_clock
   import dcu_pkg::*;
 #(
-  parameter int DELAY_CELLS_PER_STEP = 10
+  parameter int DELAY_CELLS_PER_STEP = 7
 ) (
   input  logic                      core_clk,
   input  logic                      scan_clk,

@@ -23,12 +23,13 @@ step() {
   fi
 }
 
-step "sign-off lock, design, bench, mutants" \
-  signoff run signoff/dcu.toml --only lock,design,bench,mutants --out build/signoff-ci
+step "sign-off lock, design, bench, coverage, mutants" \
+  signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step "four-state reset check" make xcheck
-step "flow through global placement" make ci-place
-step "sign-off early on the placed database" make early
-step "floorplan and scan targets" make floorplan-check
+step "flow through placement, with its checks in every mode and the floorplan check" make ci-place
+step "sign-off early on the placed database" make signoff-early
+step "SLVT and hold-buffer shares" make cells-check
+step "shift stagger at each corner" make stagger
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"

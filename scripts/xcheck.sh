@@ -2,7 +2,8 @@
 # Four-state simulation in Icarus: no control output is unknown after reset
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
+rtl_root=${XCHECK_RTL_ROOT:-.}
 mkdir -p "$out"
 
 platform="$FLOW_HOME/platforms/asap7"
@@ -12,7 +13,7 @@ for tool in yosys iverilog vvp python3; do
 done
 
 # RTL to plain Verilog, kit cells kept as instances
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root")
 yosys -q -l "$out/yosys.log" -p "
   read_liberty -lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
   read_liberty -lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz

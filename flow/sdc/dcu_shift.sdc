@@ -1,0 +1,35 @@
+# Clarkston-DCU scan shift mode
+
+set sdc_dir [file dirname [file normalize [info script]]]
+source $sdc_dir/dcu_common.sdc
+
+# Mode
+# Test mode: the test clock mux passes scan_clk
+set_case_analysis 1 [get_ports test_mode]
+# Shift: scan_en is high, which also sends groups 1 to 3 through the delay lines
+set_case_analysis 1 [get_ports scan_en]
+
+source $sdc_dir/dcu_test_ports.sdc
+
+# Scan flop data pins
+# With scan_en high every scan flop loads SI, so we cut the D pins. The SDFH
+# view checks D with no condition and would otherwise ask for up to 2.3 ns of
+# hold between stagger groups. SI, clock gate and SRAM pins stay timed, and
+# the SE pins are timed in capture.
+set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -to $scan_data
+
+# Clock gate enables
+# scan_en drives the SE pin of every clock gate, and a gate with SE high
+# passes the clock whatever ENA is, so ENA is not sampled in shift. Enables
+# that come from another stagger group would otherwise ask for up to 1.5 ns
+# of hold. SE itself is constant here and timed in capture.
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set_false_path -to $gate_enables
+
+# SRAM inputs other than the chip enable
+# dcu_sram forces ce_in low while test_mode and scan_en are high, so the
+# macros ignore their address, write enable and data in shift. The bank
+# queues that drive them sit in the band's groups, apart from the macros.
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "direction == input && lib_pin_name != clk && lib_pin_name != ce_in"]
+set_false_path -to $sram_inputs
