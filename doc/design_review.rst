@@ -20,12 +20,12 @@ eased.
      - A fence collects the poisoned fills while a snoop that will poison a fill still waits behind a stalled output, and completes before that fill's poison invalidation leaves.
      - high
      - The fence first waits until all earlier snoops and fills have finished their lookups, then collects the poisoned fills.
-     - bench run ``test=fence``, message model
+     - bench run ``test=directed`` (the exact sequence), message model
    * - R2
      - A registered ``inv_ready`` either loses an invalidation or halves the rate. ``cp_rsp_ready`` likewise.
      - high
      - ``inv_ready`` drives the output register's load enable, fed by a two-entry buffer. The command channel has one response outstanding, so its register alone serves.
-     - ``test=random`` (random ``inv_ready``), ``test=workload``
+     - ``test=random`` and ``test=burst`` (random ``inv_ready``), ``test=workload``
    * - R3
      - A fixed write-back slot lets fills push the snoop stream back for good, and a stride of four lines lands on one bank.
      - medium
@@ -35,12 +35,12 @@ eased.
      - At the peak, back- and poison invalidations never win the output.
      - medium
      - Round-robin over the banks and the tracker gives them one output in five or better.
-     - poisoned fills inside a burst in ``test=directed``
+     - poisoned fills inside a burst in ``test=burst``
    * - R5
      - ``scan_en`` switches the group muxes while a delayed clock is high, which gives a group an extra or short edge.
      - high
      - ``scan_clk`` is held low a full period around capture, and ``scan_en`` changes only in that time, after the slowest delayed copy has fallen.
-     - ``test=shift`` follows the protocol; scan simulation on the final netlist
+     - ``test=shift`` follows the protocol; the scan simulation on the final netlist is not built yet
    * - R6
      - In shift, the unconditioned D check of ``SDFH`` asks for up to 2.3 ns of hold between groups.
      - high
@@ -60,7 +60,7 @@ eased.
      - Disabling a window hides writes to lines that clusters still hold.
      - medium
      - The specification states that the driver flushes a range before removing it. Window writes take effect exactly for later snoops.
-     - message model shows the stale read when the rule is broken; ``test=window``
+     - message model shows the stale read when the rule is broken; window writes in ``test=directed`` and ``test=random``
    * - R10
      - The 56% is not the figure that sign-off reports as ``utilisation_pct``.
      - high
@@ -85,12 +85,12 @@ eased.
      - A poisoned fill's invalidation leaves after the fence has taken its counts, so a quick acknowledge completes the fence while the cluster still holds the old line.
      - high
      - The fence takes the counts only after every poisoned entry it collected has loaded its invalidation into the output register.
-     - ``test=fence``, pipeline model
+     - ``test=directed`` (the case as given), pipeline model
    * - S2
      - An invalidation waiting in the output buffer is not yet counted when the fence takes its counts.
      - high
      - The fence's first phase waits until the output buffer is empty, so every earlier invalidation is in the output register and counted.
-     - ``test=fence``, pipeline model
+     - ``test=directed`` (the case as given), pipeline model
    * - S3
      - A fill waiting in a skid buffer is invisible to snoops and is never poisoned.
      - high
@@ -100,7 +100,7 @@ eased.
      - ``scan_en`` raised while group 3's delayed copy is still high gives that group an extra edge after capture.
      - medium
      - ``scan_en`` may change only after the slowest delayed copy has fallen (2.5 ns after ``scan_clk`` falls) and at least 1.0 ns before the next rising edge.
-     - protocol in the interface specification; scan simulation at both limits
+     - protocol in the interface specification; the scan simulation at both limits is planned for the final netlist and not built yet
    * - B1
      - Found by the testbench after the RTL landed. A snoop of L leaves its input buffer and waits in the bank queue. A fill of L is accepted next, so the snoop did not poison it, and the bank runs the fill's lookup first. The snoop's lookup then clears the fill's sharer bit, and a later write of L reaches no one.
      - high

@@ -8,8 +8,8 @@ time. The pipeline model follows one directory bank cycle by cycle, with its
 queues, macros, write-back buffers, tracker, output stage, acknowledge counts
 and fence phases, and with only the stalls that the specification states.
 Both are checked with rumur by ``make model`` (``model/murphi/run.sh``),
-outside CI. A run takes about ten minutes on four threads, most of it spent
-compiling the generated checkers.
+outside CI. A run takes about eleven minutes on four threads, most of it
+spent compiling the generated checkers.
 
 The models stop at the smallest size at which requests collide. Each keeps
 the fixes of the design review as constants, and ``run.sh`` switches every
@@ -36,15 +36,15 @@ Properties
      - invariant
    * - Data
      - When a fence responds, no cluster holds, or is being sent, data that was
-       read before a write whose snoop was accepted before the fence. In the
-       pipeline model this includes snoops accepted in the cycle after the
-       fence's handshake.
+       read before a write whose snoop was accepted before or with the fence.
+       In the pipeline model this includes snoops accepted in the cycle after
+       the fence's handshake.
      - assertion at the response
    * - Order
-     - Each cluster acknowledges its invalidations in the order they reach it,
-       and its outstanding count equals the invalidations in the output
-       register or sent and not yet acknowledged. The count never passes its
-       limit.
+     - Each cluster's outstanding count equals the invalidations in the
+       output register or sent and not yet acknowledged, and never passes its
+       limit. The model's clusters acknowledge in the order the invalidations
+       reach them.
      - invariant and assertion
    * - Deadlock freedom
      - In the message model every state except a drained unit has a next
@@ -54,8 +54,8 @@ Properties
        a unit that is not drained.
      - rumur's deadlock check (message), assertion (pipeline)
 
-Every message is received by a rule that checks the receiver's state, so a
-message that a state does not expect stops the run. Examples are an
+The receiving rules check the receiver's state, and a message that the state
+does not expect stops the run. Examples are an
 acknowledge with nothing outstanding, fill data for a line that the cluster is
 not filling, a push into a full result queue or output buffer, and a row lost
 from a full write-back buffer. Each model also lists situations that must be
@@ -159,7 +159,8 @@ Decisions taken in the models
 -----------------------------
 
 The plan leaves these points open, and the models take the choice below. The
-last column says where the project's documents already state it.
+last column says where the specification, the interface or the RTL already
+states it.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,7 @@ last column says where the project's documents already state it.
    * - Owed count taken in phase D
      - The count after the acknowledge used in that cycle. An invalidation that
        enters the output register in that cycle is not owed.
-     - not yet
+     - RTL (``dcu_fence``)
    * - Hold at the count limit
      - Uses the registered count, which still includes an invalidation leaving
        the register in that cycle. This costs one cycle at the limit.
@@ -198,7 +199,7 @@ last column says where the project's documents already state it.
    * - Victim pointer
      - Advances only when the victim is taken from it, not when a free way is
        used.
-     - not yet
+     - RTL (``dcu_bank``)
    * - Retirement
      - A head entry may retire at the end of the cycle in which its window
        ends. Retirement follows registered state, so a poison bit set in the
@@ -207,7 +208,7 @@ last column says where the project's documents already state it.
      - not yet
    * - Phase B in the cycle a poisoned head is granted
      - The granted poison invalidation belongs to P (see below).
-     - not yet
+     - RTL (``dcu_fence``)
 
 Counterexamples under the plan
 ------------------------------
@@ -234,11 +235,11 @@ trace, empty directory:
 The rule in the specification (Clarkston-DCU specification, Directory banks),
 that a fill waits until the snoops of its set that were queued when it reached
 the bank have started, removes it in both models
-(``FILL_WAITS_FOR_OLDER_SNOOPS``). A strict snoop-first scheduler would not,
-because the older snoop can wait behind another snoop whose set is blocked
-while the fill's set is free. An earlier version of both models closed the
-hole instead by comparing every granted snoop invalidation with the tracker,
-and also passed.
+(``FILL_WAITS_FOR_OLDER_SNOOPS``). By our reading a strict snoop-first
+scheduler would not be enough, because the older snoop can wait behind another
+snoop whose set is blocked while the fill's set is free. That case was not
+run. An earlier version of both models closed the hole instead by comparing
+every granted snoop invalidation with the tracker, and also passed.
 
 Phase B misses a poison invalidation granted in the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +260,10 @@ Pipeline trace, empty directory:
 
 Counting the granted poison invalidation as part of P removes it
 (``SNAPSHOT_TAKES_GRANTED_POISON``). Holding back poison grants in the cycle
-that phase A ends would do as well.
+that phase A ends would do as well. ``dcu_fence`` takes P from the poison bits
+of that cycle, which still show the granted entry, and keeps the entry in P
+until its invalidation is loaded, which is the first fix. The specification's
+phase B does not say so yet.
 
 Review cases
 ------------
@@ -319,8 +323,9 @@ checker must fail. The traces below are the checker's, shortened.
 Runs
 ----
 
-``make model`` was run on the models as committed, with four threads. It
-printed a pass line for both models and for every failing copy.
+``run.sh``, which ``make model`` calls, was run on the models as committed,
+with four threads, and took 11 minutes. It printed a pass line for both models
+and for each of the 17 copies with a fix or a cluster behaviour switched off.
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +338,18 @@ printed a pass line for both models and for every failing copy.
    * - Message
      - 10,145,213
      - 50,810,557
-     - 67 s
+     - 71 s
      - no error, every cover reached
    * - Pipeline
      - 4,131,193
      - 8,932,566
-     - 85 s
+     - 86 s
      - no error, every cover reached
 
-Two larger runs were made once, outside ``run.sh``: the message model with
-three fills and two writes, and the pipeline model with two fills and two
-snoops.
+Two larger budgets were also run once outside ``run.sh``, with the same
+models and four threads. The message model with three fills and two writes in
+place of three fills and one write reached 43,948,322 states in 348 s. The
+pipeline model with two fills and two snoops in place of two fills and one
+snoop reached 19,906,442 states in 412 s. Both found no error and reached every
+cover. They run past the five-minute budget, so ``run.sh`` keeps the smaller
+budgets.

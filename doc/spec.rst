@@ -95,9 +95,14 @@ delay cells and the reset synchronizer sit behind wrappers.
      - Wrappers of ``fakeram_256x128``, ``ICGx2_ASAP7_75t_L`` and the reset synchronizer.
      -
 
-The groups are assigned by register bank, so the window and tracker entries
-take their clock from per-entry nets (``window_clk``, ``entry_clk``) and can be
-moved between neighbouring groups to balance the flop counts.
+The groups are assigned by register bank. Each bank's snoop queue, fill
+holding register and result FIFO sit in the band and run on a band group
+(group 1 for banks 0 and 1, group 0 for banks 2 and 3), and tracker entries
+past the 28th move to groups 0, 2 and 3. At 24 entries the placed design has
+2,719, 2,756, 2,692 and 2,888 flops in groups 0 to 3, within 4.5% of the mean
+(placement run 5). At 32 and 48 entries the split was worked out from the flop counts of
+the units (about 53 gated flops an entry) to stay within 10%, but neither size
+has been placed with it.
 
 Snoop pipeline
 --------------
@@ -263,10 +268,13 @@ Clocking and test
 by ``test_mode``. Group 0 is clocked by the mux output. Groups 1 to 3 each have a
 second AO22 that selects, in shift only (``test_mode`` and ``scan_en``), a copy
 of ``scan_clk`` delayed by g steps. Each step is a chain of
-``HB4xp67_ASAP7_75t_R`` cells marked dont_touch. One cell is about 48 ps at the
-typical corner, 72 ps at SS and 34 ps at FF, so ten cells give about 0.5 ns
-typical, and group 3 lags by about 2.2 ns at SS, inside the 2.5 ns high phase
-of the undelayed clock. The group clocks are not generated clocks. STA
+``HB4xp67_ASAP7_75t_R`` cells marked dont_touch. In the placed design one cell
+with its wire is about 69 ps at the typical corner, 107 ps at SS and 48 ps at
+FF (placement run 5, measured with ten cells a step), so seven cells give about
+0.49 ns typical, and group 3 lags by about 2.25 ns at SS, inside the 2.5 ns
+high phase of the undelayed clock. ``make stagger`` measures the steps at the
+three corners and fails outside 0.45 to 0.55 ns typical or past 2.4 ns for
+group 3 at SS. The group clocks are not generated clocks. STA
 propagates the delays, and the four group trees are balanced against each
 other in functional and capture mode.
 
@@ -288,6 +296,34 @@ condition that would otherwise ask for up to 2.3 ns of hold delay between
 groups. The SI, SE, clock-gate and SRAM checks stay timed. In capture the
 stagger select is held low by case analysis on its net while ``scan_en`` stays
 live, so the scan-enable paths are timed.
+
+Timing exceptions
+-----------------
+
+Each exception stands in the constraints with its reason. The three false
+paths inside ``scan_clk`` in shift are proved from the cells' functions under
+the mode's case analysis (``test_mode`` and ``scan_en`` both 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception (shift)
+     - Proof
+   * - To the D pins of the ``SDFH`` scan flops
+     - An ``SDFH`` flop stores SI when SE is 1. SE is ``scan_en``, which is 1, so no value on D reaches the flop in this mode. The check would ask for up to 2.3 ns of hold between groups (review R6).
+   * - To the ENA pins of the ``ICG`` clock gates
+     - An ``ICG`` passes the clock when ENA or SE is 1. SE is ``scan_en``, so every gate passes the clock whatever ENA is, and ENA is not sampled.
+   * - To the SRAM inputs other than ``clk`` and ``ce_in``
+     - ``dcu_sram`` drives ``ce_in`` with ``ce & ~(test_mode & scan_en)``, which is 0, and the macro neither reads nor writes with ``ce_in`` low, so its address, write enable and data are not sampled. The bank queues that drive the addresses run on the band's groups, apart from the macros.
+
+In capture the stagger select (the output of ``u_clock.u_shift_and``) is held at
+0 by case analysis while ``scan_en`` stays live, which is what the test
+protocol guarantees at every ``scan_clk`` edge. In functional mode
+``core_rst_n`` is bounded to one period and has no removal check, because it
+only reaches the two flops of the reset synchronizer. The flow's own
+constraints time ``scan_en``, ``test_mode`` and ``scan_in`` on ``scan_clk`` only,
+since they are held still while ``core_clk`` runs.
 
 Timing budgets
 --------------
@@ -339,12 +375,22 @@ less the macros, and it is 56% at the final database. Sign-off's
 ``utilisation_pct`` counts the macros as used and reads about 80%. The
 floorplan script computes both.
 
-The twelve macros take 12 x 16.72 x 84 = 16,854 um2. The core is six macros
-wide (100.3 um) plus three channels of at least 14 um and the edge margins,
-about 145 um, and the long side runs north to south. With about 8,000 um2 of
-cells after routing, 56% needs 14,290 um2 outside the macros, so the core is
-about 31,100 um2 and 215 um high, a ratio of 1.48. The outline is fixed at RTL
-freeze from the measured cell area.
+The twelve macros take 12 x 16.72 x 84 = 16,854 um2. ``flow/floorplan.py``
+derives the outline from the synthesized netlist and writes
+``flow/outline.mk``. With 24 tracker entries the netlist has 7,587 um2 of
+cells and 11,055 flops. The swap to scan flops adds 806 um2, and we allow 15%
+growth to the final database for repair, the clock tree and hold buffers,
+which gives 9,652 um2, plus about 193 um2 of taps. At 56% that needs
+17,580 um2 outside the macros, so the core is about 34,430 um2.
+
+The core is six macros wide (100.3 um) plus three channels and two 1.09 um
+edge margins, and the long side runs north to south. Channels of the minimum
+14 um would give a ratio of 1.7, so they are widened to 16.36 um, which gives
+a 151.58 um wide core. The height is rounded up to a multiple of 2.16 um (the
+row height and the M4 track pitch line up there), 228.96 um, a ratio of
+1.51. The die is 155.90 x 233.28 um (36,368 um2). The 15% growth is an
+estimate until the first routed run, and the outline is derived again from
+the netlist at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +402,7 @@ freeze from the measured cell area.
      - Banks 0 and 1, flush with the south core edge.
    * - North row
      - Banks 2 and 3, flush with the north core edge.
-   * - Band between the rows, about 47 um
+   * - Band between the rows, 60.96 um
      - Snoop input and window match (south side), tracker and bank schedulers (middle), output stage and acknowledge counts (north side), command channel and fence (west end), clock control (east end, by the clock pins).
 
 In each row the six macros form three channels. Each channel has a macro on
@@ -420,6 +466,16 @@ the ports keep their handshake rules.
      - R7: reset in mid-traffic, acknowledges during reset and the sweep, an access in the first ready cycle.
    * - ``shift``
      - Test mode: no state changes on ``core_clk``, shift at the 5 ns ``scan_clk`` with the protocol's dead periods, capture pulses.
+
+These checks are planned and not built yet, because they need the routed
+netlist:
+
+* a scan simulation through every chain of the final netlist: flush, then
+  load, capture and unload with the test protocol, with ``scan_en`` switched
+  at both ends of its window (2.5 ns after ``scan_clk`` falls and 1.0 ns
+  before it rises) and the slow corner's stagger (second review, case 4, and
+  R5);
+* the shift power and IR case, with every flop toggling on each shift cycle.
 
 The unit sustains ``TRACKER_ENTRIES / 64`` fills per cycle at 24 and 32
 entries. At 48 entries the workload measured 0.576 fills per cycle against

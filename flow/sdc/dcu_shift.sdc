@@ -14,8 +14,8 @@ source $sdc_dir/dcu_test_ports.sdc
 # Scan flop data pins
 # With scan_en high every scan flop loads SI, so we cut the D pins. The SDFH
 # view checks D with no condition and would otherwise ask for up to 2.3 ns of
-# hold between stagger groups. SI, clock gate and SRAM pins stay timed, and
-# the SE pins are timed in capture.
+# hold between stagger groups. SI pins stay timed, and the SE pins are timed
+# in capture.
 set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -to $scan_data
 

@@ -1,0 +1,114 @@
+# Clarkston-DCU
+
+Clarkston-DCU is the descriptor-cache coherence directory of a data-center GPU.
+It watches two snoop channels from the memory fabric, matches each write
+against 16 heap windows, looks the line up in a four-bank directory of
+twelve 256x128 SRAMs, and sends a targeted invalidation to exactly the shader
+clusters that hold the line. A fill tracker poisons fills that cross a write,
+and a fence completes only when every invalidation owed before it has been
+acknowledged. The block is one flat level, `dcu`, in ASAP7 at 1.0 GHz, built
+with OpenROAD-flow-scripts, with full scan in four staggered groups and clock
+gating.
+
+![Placed dcu: twelve SRAMs in two rows with their channels, the band between](runs/placed.png)
+
+The design is **not signed off**. The flow reaches detailed placement with
+scan stitched; clock tree, routing, GDS and the full sign-off run are the next
+work. Nothing below rests on a routed database.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +28.4 ps setup WNS after placement, ideal clocks (target: no worse than -50 ps) | placement run 5 |
+| Hold | met at FF, 10 ps uncertainty, every mode | not repaired yet (-19.7 ps before the clock tree) | placement run 5 |
+| Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
+| Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
+| Snoop to invalidation | at most 8 cycles | 7 cycles | bench `test=latency` |
+| Fills | `TRACKER_ENTRIES / 64` per cycle | 37.2 per 100 cycles at 24 entries (0.992 of the target) | bench `test=workload` |
+| `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis runs 1 and 5 |
+| Cells | about 50,000 placed | 50,688 placed, plus 4,878 taps | placement run 5 |
+| Utilization | 56% of the core less the macros at the final database | 47.7% at placement (73.1% counting the macros, as sign-off does); outline sized for 56% after 15% growth | placement run 5 |
+| Outline | about 1.5:1 | core 151.58 x 228.96 um (1.51:1), die 155.90 x 233.28 um = 36,368 um2 | `flow/outline.mk` |
+| SLVT | at most 28% of cells | 12.8% | `make cells-check`, placement run 5 |
+| Hold buffers | under 8% of cell area | not inserted yet | |
+| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | seven cells a step, estimated 0.49 ns at TT and 2.25 ns for group 3 at SS | `make stagger` |
+| Stagger groups | a quarter of the flops each within 10% | 2,719 / 2,756 / 2,692 / 2,888 (within 4.5%) | placement run 5 |
+| Chains | 16, four per group, within 5% inside a group | 679 to 722 flops, equal within each group | placement run 5 |
+| IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | not run | |
+| Mutants | 26 of 30 and 14 of 20 in control logic | 30 of 30 and 19 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 434 of 434 lines, 211 of 211 branches | `signoff --only coverage` |
+
+TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
+over the planned 50,000 placed, so the tracker was set to the smallest allowed
+size, 24, which gave 51,709 cells at synthesis and 50,688 placed. At 48
+entries the workload reached 0.576 fills per cycle against 0.75, so sizes above
+32 do not meet the scaled fill rate (see the specification, Verification).
+
+The design is flat, so sign-off's flat timing across a hierarchy does not
+apply.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off
+command; only its SIGNOFF PASS signs the design off), OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang front end,
+Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs
+Debian's `rumur` package, which it does not install.
+
+## Test command
+
+    make ci
+
+It runs, in order and stopping nothing early:
+
+1. `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`:
+   the testbench (11 runs), coverage and mutants.
+2. `make xcheck`: a four-state Icarus simulation in which no control output is
+   unknown after reset.
+3. `make ci-place`: synthesis, floorplan, scan swap, global placement, scan
+   stitching and detailed placement, then checks of every mode's constraints
+   (an unconstrained endpoint, a constraint that matches nothing, an illegal
+   macro or an unconnected supply fails) and the floorplan and scan check.
+4. `make signoff-early`: `signoff run --early` on the placed database.
+5. `make cells-check` and `make stagger`: SLVT and hold-buffer shares, and
+   the stagger steps at TT, SS and FF.
+
+The last line counts the steps, for example `ci: 6 passed, 0 failed`. It takes
+about 45 minutes on 8 threads. `make checks-bad` shows each of the project's
+own checks failing on a broken input.
+
+## Other targets
+
+| Target | What it does |
+|---|---|
+| `make bench` | the testbench alone through `signoff` |
+| `make model` | the two Murphi models of the protocol and the bank pipeline (outside CI) |
+| `make synth`, `make floorplan`, `make place` | flow stages; `make outline` derives the outline again |
+| `make shift-hold` | hold in shift with the stagger as ideal latency |
+| `make picture` | the placed picture in runs/ |
+| `make signoff` | the full sign-off run (fails until the flow routes) |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level testbench |
+| `model/` | the Python reference model, the case generator and the Murphi models |
+| `tests/cases/` | generated cases of the bench and the bad inputs of the own checks |
+| `flow/` | ORFS configuration, constraints by mode in `flow/sdc/`, hook scripts |
+| `scripts/` | CI steps and the own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, review, models |
+| `runs/` | run table, run records and the placed picture |
+
+## Documents
+
+- Clarkston-DCU specification (`doc/spec.rst`): structure, sizes, clocking,
+  timing exceptions with their proofs, floorplan and power grid.
+- Clarkston-DCU interface (`doc/interface.rst`): ports, registers, command
+  packets, meeting cases, reset and the test protocol.
+- Clarkston-DCU design review (`doc/design_review.rst`).
+- Clarkston-DCU protocol models (`doc/models.rst`).
+- Clarkston-DCU integration notes (`doc/integration.rst`).
