@@ -236,7 +236,9 @@ Poison
 
 While a fill is in flight, a write to its line may land before or after the
 cluster reads memory, so the unit marks the fill poisoned when it sees such a
-write. A fill is poisoned by:
+write. The unit relies on the clusters to keep a fill in flight when an
+invalidation of its line arrives before the data: the invalidation drops only
+a copy already installed. A fill is poisoned by:
 
 * every in-window snoop of its line that is matched (leaves its input buffer)
   in a cycle after the fill's handshake cycle, while the fill's entry is busy.

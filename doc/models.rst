@@ -8,8 +8,8 @@ time. The pipeline model follows one directory bank cycle by cycle, with its
 queues, macros, write-back buffers, tracker, output stage, acknowledge counts
 and fence phases, and with only the stalls that the specification states.
 Both are checked with rumur by ``make model`` (``model/murphi/run.sh``),
-outside CI. A run takes about eleven minutes on four threads, most of it
-spent compiling the generated checkers.
+outside CI. A run takes about ten minutes on four threads, most of it spent
+compiling the generated checkers.
 
 The models stop at the smallest size at which requests collide. Each keeps
 the fixes of the design review as constants, and ``run.sh`` switches every
@@ -323,9 +323,10 @@ checker must fail. The traces below are the checker's, shortened.
 Runs
 ----
 
-``run.sh``, which ``make model`` calls, was run on the models as committed,
-with four threads, and took 11 minutes. It printed a pass line for both models
-and for each of the 17 copies with a fix or a cluster behaviour switched off.
+``run.sh``, which ``make model`` calls, was run on the models in this form,
+with four threads, and took 10 minutes 26 seconds. It printed a pass line for
+both models and for each of the 17 copies with a fix or a cluster behaviour
+switched off.
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +339,12 @@ and for each of the 17 copies with a fix or a cluster behaviour switched off.
    * - Message
      - 10,145,213
      - 50,810,557
-     - 71 s
+     - 74 s
      - no error, every cover reached
    * - Pipeline
      - 4,131,193
      - 8,932,566
-     - 86 s
+     - 84 s
      - no error, every cover reached
 
 Two larger budgets were also run once outside ``run.sh``, with the same

@@ -199,6 +199,10 @@ invalidation. Since every entry lives 64 cycles, entries retire in the order
 they were taken, and 32 entries give 0.5 fills per cycle. Retiring only after
 the lookup keeps every fill visible to snoops until the directory records it.
 
+A snoop matched in the cycle in which a fill's entry retires does not poison
+it. The fill's lookup is done by then, so the snoop's own lookup finds the
+cluster in the directory and invalidates it.
+
 Poison is set by three compare ports: the two snoops leaving their input
 buffers, and the back-invalidation that wins the output in cycle 6. The
 back-invalidation's handshake comes later than its compare, so a fill whose
@@ -236,6 +240,13 @@ C. Wait until every entry of P has loaded its poison invalidation into the
 D. Take each cluster's outstanding count as its owed count.
 E. Count each cluster's owed count down on its acknowledges, and respond when
    every owed count is zero.
+
+Two same-cycle cases are settled as follows. The set P is taken in the last
+cycle of phase A, and includes an entry whose poison invalidation is granted
+in that cycle; an entry whose invalidation enters the output register in that
+cycle leaves P at once, since the counts already include it. The owed counts
+of phase D leave out an acknowledge counted in the same cycle, because the
+count they copy still includes its invalidation.
 
 Phase C before D makes sure that the owed counts include poison invalidations
 that leave after the fence started, and phase A waiting for the output buffer
