@@ -4,3 +4,4 @@ run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF)
 3,detailed placement,-23.5,-1207.0,-9.4,0.0998,,8888.9,53904,03_first_placement.rst
 4,detailed placement,19.6,0.0,-19.4,0.0987,,8784.0,52634,04_flow_constraints.rst
 5,detailed placement,28.4,0.0,-19.7,0.0996,,8378.3,50688,06_placement_24_entries.rst
+6,detailed placement (CI run from a clean clone),17.6,0.0,-19.4,,,8384.3,50765,08_ci_placement.rst

@@ -18,26 +18,29 @@ work. Nothing below rests on a routed database.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures come from the CI run of commit 95ace0a (`make ci` on a clean clone,
+record `runs/08_ci_placement.rst`) unless the last column says otherwise.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +28.4 ps setup WNS after placement, ideal clocks (target: no worse than -50 ps) | placement run 5 |
-| Hold | met at FF, 10 ps uncertainty, every mode | not repaired yet (-19.7 ps before the clock tree) | placement run 5 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +17.6 ps setup WNS in func after placement, ideal clocks (target: no worse than -50 ps) | CI run |
+| Hold | met at FF, 10 ps uncertainty, every mode | not repaired yet (-19.4 ps before the clock tree) | CI run |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
 | Snoop to invalidation | at most 8 cycles | 7 cycles | bench `test=latency` |
 | Fills | `TRACKER_ENTRIES / 64` per cycle | 37.2 per 100 cycles at 24 entries (0.992 of the target) | bench `test=workload` |
-| `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis runs 1 and 5 |
-| Cells | about 50,000 placed | 50,688 placed, plus 4,878 taps | placement run 5 |
-| Utilization | 56% of the core less the macros at the final database | 47.7% at placement (73.1% counting the macros, as sign-off does); outline sized for 56% after 15% growth | placement run 5 |
+| `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
+| Cells | about 50,000 placed | 51,712 at synthesis, 50,765 placed plus taps | CI run |
+| Utilization | 56% of the core less the macros at the final database | 47.8% at placement (73.1% counting the macros, as sign-off does); the outline is sized for 56% after 15% growth | CI run |
 | Outline | about 1.5:1 | core 151.58 x 228.96 um (1.51:1), die 155.90 x 233.28 um = 36,368 um2 | `flow/outline.mk` |
-| SLVT | at most 28% of cells | 12.8% | `make cells-check`, placement run 5 |
-| Hold buffers | under 8% of cell area | not inserted yet | |
-| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | seven cells a step, estimated 0.49 ns at TT and 2.25 ns for group 3 at SS | `make stagger` |
-| Stagger groups | a quarter of the flops each within 10% | 2,719 / 2,756 / 2,692 / 2,888 (within 4.5%) | placement run 5 |
-| Chains | 16, four per group, within 5% inside a group | 679 to 722 flops, equal within each group | placement run 5 |
+| SLVT | at most 28% of cells | 12.8% | CI run, `make cells-check` |
+| Hold buffers | under 8% of cell area | none inserted yet | |
+| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | 0.48 ns steps at TT, group 3 at 2.25 ns at SS, 0.34 ns steps at FF | CI run, `make stagger` |
+| Stagger groups | a quarter of the flops each within 10% | 2,719 / 2,756 / 2,692 / 2,888 (within 4.5%) | CI run |
+| Chains | 16, four per group, within 5% inside a group | 673 to 722 flops, equal within each group | CI run |
 | IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | not run | |
-| Mutants | 26 of 30 and 14 of 20 in control logic | 30 of 30 and 19 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 434 of 434 lines, 211 of 211 branches | `signoff --only coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | CI run |
+| Coverage | 90% of lines and branches | 434 of 434 lines, 211 of 211 branches | CI run |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
