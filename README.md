@@ -19,7 +19,7 @@ work. Nothing below rests on a routed database.
 ## Targets and results
 
 Figures come from the CI run of commit 95ace0a (`make ci` on a clean clone,
-record `runs/08_ci_placement.rst`) unless the last column says otherwise.
+run record "Placement in the CI run") unless the last column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -108,10 +108,8 @@ own checks failing on a broken input.
 
 ## Documents
 
-- Clarkston-DCU specification (`doc/spec.rst`): structure, sizes, clocking,
-  timing exceptions with their proofs, floorplan and power grid.
-- Clarkston-DCU interface (`doc/interface.rst`): ports, registers, command
-  packets, meeting cases, reset and the test protocol.
-- Clarkston-DCU design review (`doc/design_review.rst`).
-- Clarkston-DCU protocol models (`doc/models.rst`).
-- Clarkston-DCU integration notes (`doc/integration.rst`).
+In `doc/`: the Clarkston-DCU specification (structure, sizes, clocking, timing
+exceptions with their proofs, floorplan and power grid), the Clarkston-DCU
+interface (ports, registers, command packets, meeting cases, reset and the
+test protocol), the design review, the protocol models and the integration
+notes.
