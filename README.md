@@ -51,6 +51,26 @@ entries the workload reached 0.576 fills per cycle against 0.75, so sizes above
 The design is flat, so sign-off's flat timing across a hierarchy does not
 apply.
 
+## Open items and known weaknesses
+
+- Clock tree, routing, GDS, the full sign-off run, the shift power and IR
+  case, the scan simulation through every chain on the final netlist and the
+  hand-off views are not built yet.
+- Hold in shift with the stagger as ideal latency leaves one endpoint below
+  zero before the clock tree, the D pin of a lockup latch (`make shift-hold`).
+- The scan ports are timed against the mean arrival of `scan_clk` over all
+  four groups, so once the tree is built the undelayed port registers may sit
+  past sign-off's port-skew window in shift. Not yet measured.
+- Mutant 106 of the draw (the count of older snoops in `dcu_cp` stuck) survives.
+  A 30-cycle bounded check from reset found no output difference, so it looks
+  equivalent, but the induction did not close and it is not proved.
+- At 48 tracker entries the unit reaches 0.576 fills per cycle, not the 0.75
+  that the entries allow; the unit is built with 24.
+- The random runs check invalidation masks as a superset of the clusters that
+  hold a line; exact masks are checked in the directed, latency and banks runs.
+- The window match is placed in the west end of the band rather than its
+  south side, since no region holds it there.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
