@@ -48,9 +48,21 @@ export POST_GLOBAL_PLACE_TCL = $(DCU_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DCU_FLOW)/scripts/place_post.tcl
 export DCU_SCAN_DEFINITION = $(RESULTS_DIR)/dcu_scan_chains.json
 
+# Clock tree
+# Repair runs in our own post-tree hook, after the port budgets are set again
+# from the built tree. SDC_FILE is no longer set at that stage.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DCU_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(DCU_FLOW)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DCU_FLOW_SDC = $(DCU_FLOW)/sdc/dcu_flow.sdc
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(DCU_FLOW)/scripts/grt_post.tcl
 
 # Reports
 # The stock metrics would run report_checks from test_mode, which selects the
@@ -60,3 +72,6 @@ export SKIP_REPORT_METRICS = 1
 
 # Repair
 export HOLD_SLACK_MARGIN = 20
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DCU_FLOW)/scripts/layer_rc.tcl

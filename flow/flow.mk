@@ -32,8 +32,8 @@ SHELL := /bin/bash
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place outline ci-place place-checks floorplan-check floorplan-check-bad \
-	signoff-early stagger shift-hold picture flow-clean
+.PHONY: synth floorplan place cts route final outline ci-place place-checks floorplan-check \
+	floorplan-check-bad signoff-early stagger shift-hold clock-report picture flow-clean
 
 # Stages
 # ORFS does not track the outline, the hooks or the sourced constraints, so
@@ -55,6 +55,29 @@ floorplan: $(FLOW_RESULTS)/physical_inputs.stamp
 
 place: $(FLOW_RESULTS)/physical_inputs.stamp
 	$(ORFS) place
+
+# The clock tree hooks are not tracked by ORFS either, so a change to them
+# starts the tree again.
+CLOCK_INPUTS = $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,cts_pre cts_post grt_post)
+
+$(FLOW_RESULTS)/clock_inputs.stamp: $(CLOCK_INPUTS)
+	$(ORFS) clean_cts clean_route clean_finish
+	mkdir -p $(FLOW_RESULTS)
+	touch $@
+
+cts: place $(FLOW_RESULTS)/clock_inputs.stamp
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) final
+
+# One ORFS step on the results already in the build folder, without
+# rebuilding the stages before it (resume-cts, resume-grt, resume-5_2_route)
+resume-%:
+	$(ORFS) do-$*
 
 # Outline from the measured cell area of the last synthesis
 outline: synth
@@ -116,6 +139,16 @@ stagger:
 shift-hold:
 	DCU_ROOT=$(DCU_ROOT) DCU_ODB=$(PLACE_ODB) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) \
 		-log $(FLOW_LOGS)/3_9_shift_hold.log $(DCU_ROOT)/flow/scripts/shift_hold.tcl | grep -E '^(Group|Shift hold|  +[0-9]+ )'
+
+# Slack, and clock arrivals by stagger group and at the SRAM clock pins, once
+# the tree is built (CLOCK_SDC=flow/sdc/dcu_func.sdc for one mode)
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
+
+clock-report:
+	DCU_ROOT=$(DCU_ROOT) DCU_ODB=$(CLOCK_ODB) DCU_SDC=$(CLOCK_SDC) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) \
+		-log $(FLOW_LOGS)/4_2_clock_report.log $(DCU_ROOT)/flow/scripts/clock_report.tcl \
+		| grep -E '^(Corner|Group|SRAM|Clock)'
 
 # Picture of the placed design: macros, flops coloured by unit, other logic grey
 picture:

@@ -1,7 +1,8 @@
-run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF),placement overflow,DRC count,cell area um2,cells,record
+run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF),overflow,DRC count,cell area um2,cells,record
 1,synthesis,,,,,,8006.5,54430,01_first_synthesis.rst
 2,global placement (stopped),,,,,,,,02_scan_enable_buffering.rst
 3,detailed placement,-23.5,-1207.0,-9.4,0.0998,,8888.9,53904,03_first_placement.rst
 4,detailed placement,19.6,0.0,-19.4,0.0987,,8784.0,52634,04_flow_constraints.rst
 5,detailed placement,28.4,0.0,-19.7,0.0996,,8378.3,50688,06_placement_24_entries.rst
 6,detailed placement (CI run from a clean clone),17.6,0.0,-19.4,,,8384.3,50765,08_ci_placement.rst
+7,global route (tree without repair; hold repair stopped),-380.8,-549368.7,-106.5,0,,8881.8,53332,09_first_clock_tree.rst

@@ -1,0 +1,141 @@
+# Clock arrivals at the registers of each stagger group and at the SRAMs
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root $::env(DCU_ROOT)
+set ::env(DCU_SDC_DIR) $root/flow/sdc
+
+# Libraries for both corners
+define_corners slow fast
+foreach flavour {L R SL} {
+  foreach {corner tag} {slow SS fast FF} {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_*.lib*] {
+      if {![string match *FAKE* $file]} {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+}
+read_db $::env(DCU_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(DCU_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Slack at each corner
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "Corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+# Rising core_clk arrival at a pin, late or early over both corners. The
+# scan_clk paths through the test clock mux are left out.
+proc core_arrival {pin side} {
+  set vertex [lindex [[sta::find_pin [$pin getName]] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* core_clk ^ (clock prop)*" [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Sinks of each group tree
+# We follow each group clock through the tree buffers, the clock gates and
+# the balancing buffers down to the register and SRAM clock pins. The late
+# arrival over both corners is the slow one, the early arrival the fast one.
+set roots [list 0 [$block findInst u_clock.u_test_mux]]
+foreach group {1 2 3} {
+  lappend roots $group [$block findInst "u_clock.g_group\\\[$group\\\].u_group_mux"]
+}
+set walked {}
+foreach {group driver} $roots {
+  set late {}
+  set early {}
+  set pending [lmap pin [$driver getITerms] {
+    if {![$pin isOutputSignal]} continue
+    $pin getNet
+  }]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+        continue
+      }
+      if {[regexp {^AO22} $master]} {
+        continue
+      }
+      set max_time [core_arrival $pin max]
+      set min_time [core_arrival $pin min]
+      if {$max_time eq "" || $min_time eq ""} {
+        puts "Clock pin without arrival: [$pin getName]"
+        continue
+      }
+      lappend late $max_time
+      lappend early $min_time
+      if {[[$inst getMaster] isBlock]} {
+        dict set sram [$inst getName] [list $group [lindex $early end] [lindex $late end]]
+      }
+    }
+  }
+  set count [llength $late]
+  dict set group_early $group $early
+  puts [format "Group %d: %d sinks, SS late %.1f to %.1f ps (mean %.1f, skew %.1f), FF early %.1f to %.1f ps (mean %.1f, skew %.1f)" \
+    $group $count \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [expr {[tcl::mathop::+ {*}$late] / $count}] \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [expr {[tcl::mathop::+ {*}$early] / $count}] \
+    [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+}
+
+# SRAM clock pins against their bank registers at FF
+set bank_early {}
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(g_bank\[\d+\]\.u_bank)\.} [get_full_name $pin] -> bank]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set time [core_arrival [sta::sta_to_db_pin $pin] min]
+  if {$time ne ""} {
+    dict lappend bank_early $bank $time
+  }
+}
+dict for {name figures} $sram {
+  lassign $figures group early late
+  regexp {^(g_bank\\\[\d+\\\]\.u_bank)\.} $name -> bank
+  set bank [string map {\\ {}} $bank]
+  set times [dict get $bank_early $bank]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "SRAM %s: FF %.1f ps, %.1f ps ahead of the bank registers' mean and %.1f ahead of the earliest, SS %.1f ps" \
+    $name $early [expr {$mean - $early}] [expr {[tcl::mathfunc::min {*}$times] - $early}] $late]
+}
