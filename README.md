@@ -12,9 +12,13 @@ gating.
 
 ![Placed dcu: twelve SRAMs in two rows with their channels, the band between](runs/placed.png)
 
-The design is **not signed off**. The flow reaches detailed placement with
-scan stitched; clock tree, routing, GDS and the full sign-off run are the next
-work. Nothing below rests on a routed database.
+The design is **not signed off**. CI takes the flow through detailed
+placement with scan stitched. A first clock-tree and global-route pass
+(run record "First clock tree and global route") routed globally with no
+overflow but missed setup at SS by 381 ps, mostly through the reset bound in
+the flow's constraints and early clock-gate clocks; detailed routing, GDS and
+the full sign-off run are the next work. Nothing below rests on a routed
+database.
 
 ## Targets and results
 
@@ -53,9 +57,12 @@ apply.
 
 ## Open items and known weaknesses
 
-- Clock tree, routing, GDS, the full sign-off run, the shift power and IR
-  case, the scan simulation through every chain on the final netlist and the
-  hand-off views are not built yet.
+- Detailed routing, GDS, the full sign-off run, the shift power and IR case,
+  the scan simulation through every chain on the final netlist and the
+  hand-off views are not built yet. The clock-tree and global-route stages
+  exist but have not closed timing: -381 ps setup at SS after global route,
+  hold repair not finished, three SRAM clock pins later than their bank's
+  registers.
 - Hold in shift with the stagger as ideal latency leaves one endpoint below
   zero before the clock tree, the D pin of a lockup latch (`make shift-hold`).
 - The scan ports are timed against the mean arrival of `scan_clk` over all
@@ -110,6 +117,8 @@ own checks failing on a broken input.
 | `make synth`, `make floorplan`, `make place` | flow stages; `make outline` derives the outline again |
 | `make shift-hold` | hold in shift with the stagger as ideal latency |
 | `make picture` | the placed picture in runs/ |
+| `make cts`, `make route`, `make final` | later flow stages (first pass; `make final` has not been run through) |
+| `make clock-report` | clock latency and skew by stagger group and at the SRAM clock pins |
 | `make signoff` | the full sign-off run (fails until the flow routes) |
 
 ## Layout of the repository
