@@ -3,7 +3,9 @@ Clarkston-DCU integration notes
 
 The GPU top places eight copies of ``dcu``. Each copy is one hard block with
 its own clock tree, power grid up to M9 and scan chains. This page lists what
-the top must provide and what it gets.
+the top must provide and what it gets. The flow does not write the hand-off
+views yet: the table gives the plan, and only the SDC files and the chain
+file written at placement exist today.
 
 Hand-off views
 --------------
