@@ -78,7 +78,9 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--utilization", type=float, default=0.56)
-    parser.add_argument("--growth", type=float, default=1.15,
+    # The first clock tree (run 7) grew the placed scan netlist by 6% before
+    # hold repair had finished; we allow 10% for repair and routing.
+    parser.add_argument("--growth", type=float, default=1.10,
                         help="cell area growth from the scan netlist to the final database")
     parser.add_argument("--ratio", type=float, default=1.5, help="core height over width")
     parser.add_argument("--min-channel", type=float, default=14.04)

@@ -32,7 +32,7 @@ SHELL := /bin/bash
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final outline ci-place place-checks floorplan-check \
+.PHONY: synth floorplan place cts grt route final outline ci-place place-checks floorplan-check \
 	floorplan-check-bad signoff-early stagger shift-hold clock-report picture flow-clean
 
 # Stages
@@ -68,7 +68,10 @@ $(FLOW_RESULTS)/clock_inputs.stamp: $(CLOCK_INPUTS)
 cts: place $(FLOW_RESULTS)/clock_inputs.stamp
 	$(ORFS) cts
 
-route: cts
+grt: cts
+	$(ORFS) grt
+
+route: grt
 	$(ORFS) route
 
 final: route

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of the dcu grid for signoff/dcu.toml.
+"""Print the [power] feed points of the dcu grid for signoff/dcu_power_*.toml.
 
 Run inside OpenROAD: openroad -python -exit flow/power_sources.py --odb 2_floorplan.odb
 

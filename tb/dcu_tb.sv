@@ -2008,6 +2008,8 @@ module dcu_tb;
   real scan_period = 5.0;
   real last_scan_fall = 0.0;
   int scan_pulses = 0;
+  real shift_from_ns = 0.0;
+  real shift_to_ns = 0.0;
 
   task automatic scan_pulse();
     scan_clk = 1'b1;
@@ -2127,6 +2129,7 @@ module dcu_tb;
     #(scan_period);
     set_scan_en(1'b1, $realtime + 2.0);
     #(2.0);
+    shift_from_ns = $realtime;
     for (int block = 0; block < 3; block++) begin
       for (int i = 0; i < 100; i++) begin
         scan_in = ((i % 2) == 0) ? 16'h5555 : 16'hAAAA;
@@ -2134,6 +2137,9 @@ module dcu_tb;
       end
       capture_pulse(1'b1);
     end
+    shift_to_ns = $realtime;
+    $display("FIGURE shift_from_ns %0.1f", shift_from_ns);
+    $display("FIGURE shift_to_ns %0.1f", shift_to_ns);
     #(scan_period / 2.0);
     set_scan_en(1'b0, $realtime + 5.0);
     #(scan_period);

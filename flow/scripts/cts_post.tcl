@@ -20,12 +20,21 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # SRAM clock taps
-# Each macro goes on the buffer output of its old group tree that arrives
-# latest while staying at least 60 ps ahead of its bank's mean register
-# arrival at FF, and among those within 20 ps of that the one nearest the
-# macro. The 60 ps cover the macro's 55 ps hold with its derate.
+# Each macro goes on a buffer output of its old group tree. The candidates
+# are the outputs that arrive at least 60 ps ahead of the bank's mean
+# register arrival at FF, latest first. A candidate is kept only if the
+# arrival at the macro's own clock pin, with the added wire and load, is
+# still 60 ps ahead; otherwise the next one is tried. The 60 ps cover the
+# macro's 55 ps hold with its derate.
 set advance 60e-12
-set window 20e-12
+proc pin_arrival_min {iterm} {
+  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
 dict for {name root} $::sram_clock_nets {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -41,10 +50,9 @@ dict for {name root} $::sram_clock_nets {
     set pending [lrange $pending 1 end]
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
-        set vertex [lindex [[sta::find_pin [$driver getName]] vertices] 0]
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
-        if {$path ne "NULL" && [$path arrival] <= $bound} {
-          lappend taps [list $net [$path arrival] $driver]
+        set time [pin_arrival_min $driver]
+        if {$time ne "" && $time <= $bound} {
+          lappend taps [list $net $time $driver]
         }
       } elseif {[string match BUFx* [[[$driver getInst] getMaster] getName]]} {
         foreach output [[$driver getInst] getITerms] {
@@ -59,27 +67,29 @@ dict for {name root} $::sram_clock_nets {
     utl::error FLW 921 "No tap of $root arrives [expr {$advance * 1e12}] ps ahead of the registers of $bank."
   }
 
-  set latest [tcl::mathfunc::max {*}[lmap tap $taps {lindex $tap 1}]]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach tap $taps {
+  set chosen ""
+  foreach tap [lsort -real -decreasing -index 1 $taps] {
     lassign $tap net time driver
-    if {$time < $latest - $window} {
-      continue
+    $pin connect $net
+    estimate_parasitics -placement
+    set at_pin [pin_arrival_min $pin]
+    if {$at_pin ne "" && $at_pin <= $bound} {
+      lassign [[$driver getInst] getLocation] tx ty
+      set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double([$block getDbUnitsPerMicron])}]
+      set chosen [list $net $time $at_pin $distance]
+      break
     }
-    lassign [[$driver getInst] getLocation] tx ty
-    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance $time]
-    }
+    $pin disconnect
   }
-  lassign $best net distance time
-  $pin connect $net
-  puts [format "SRAM tap %s: %s, %.1f ps at FF, bank mean %.1f ps, %.1f um away" \
-    $name [$net getName] [expr {$time * 1e12}] [expr {$mean * 1e12}] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  if {$chosen eq ""} {
+    utl::error FLW 922 "No tap of $root keeps the clock pin of $name [expr {$advance * 1e12}] ps ahead of the registers of $bank."
+  }
+  lassign $chosen net time at_pin distance
+  puts [format "SRAM tap %s: %s, %.1f ps at the tap and %.1f ps at the pin at FF, bank mean %.1f ps, %.1f um away" \
+    $name [$net getName] [expr {$time * 1e12}] [expr {$at_pin * 1e12}] [expr {$mean * 1e12}] $distance]
 }
 estimate_parasitics -placement
 
@@ -89,9 +99,8 @@ read_sdc $::env(DCU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold only for now. With the reset's input delay counted from the built
-# tree, its paths miss the one-period bound by up to 361 ps, and setup repair
-# turns on them for over ten minutes without closing them.
+# Setup, then hold, at both corners
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
