@@ -4,58 +4,109 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Bank register arrivals at FF
-# The earliest rising arrival over both corners is the fast one.
 report_worst_slack -max
 report_worst_slack -min
-set bank_arrival {}
-foreach pin [all_registers -clock_pins] {
-  if {![regexp {^(g_bank\[\d+\]\.u_bank)\.} [get_full_name $pin] -> bank]} {
-    continue
+
+# The search leaves the worst path of a macro's clock pin empty, so arrivals
+# are read as pin properties (ps), the earliest over both corners
+proc arrival_min {pin_name} {
+  set arrival [get_property [sta::find_pin $pin_name] arrival_min_rise]
+  if {$arrival eq ""} {
+    return ""
   }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
-  if {$path ne "NULL"} {
-    dict lappend bank_arrival $bank [$path arrival]
-  }
+  return [expr {$arrival * 1e-12}]
 }
 
 # SRAM clock taps
-# Each macro goes on a buffer output of its old group tree. The candidates
-# are the outputs that arrive at least 60 ps ahead of the bank's mean
-# register arrival at FF, latest first. A candidate is kept only if the
-# arrival at the macro's own clock pin, with the added wire and load, is
-# still 60 ps ahead; otherwise the next one is tried. The 60 ps cover the
-# macro's 55 ps hold with its derate.
-set advance 60e-12
-proc pin_arrival_min {iterm} {
-  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  if {$path eq "NULL"} {
-    return ""
-  }
-  return [$path arrival]
-}
+# Each macro gets a clock buffer of its own beside its clock pin, fed from a
+# buffer output of its old group tree, so that the pin is ahead of the
+# registers that drive its inputs at FF by the macro's 55 ps hold with its
+# derate, and 10 ps for the error of the estimate below. The buffer keeps the macro's pin and the long wire off
+# the tree's nets: hung on them directly (run 8 trial), the macros slowed
+# their group roots and setup lost 80 ps. The tap is the latest whose
+# estimate (tap arrival, 20 ps of buffer and 0.3 ps/um of wire at FF) meets
+# the bound; the group roots themselves are left out for the same reason.
+set advance 70e-12
+set buffer_delay 20e-12
+set wire_delay 0.3e-12
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_taps {}
 dict for {name root} $::sram_clock_nets {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
-  regexp {^(g_bank\[\d+\]\.u_bank)\.} [get_full_name [sta::find_pin [$pin getName]]] -> bank
-  set times [dict get $bank_arrival $bank]
+  set times {}
+  set seen {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $seen [$source getName]]} {
+        continue
+      }
+      dict set seen [$source getName] 1
+      set clock_pin [$source findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        set time [arrival_min [$clock_pin getName]]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      } elseif {$depth < 8} {
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [list [$input getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 923 "No register drives the inputs of $name."
+  }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set bound [expr {$mean - $advance}]
 
-  set taps {}
-  set pending [list [$block findNet $root]]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set best ""
+  set pending {}
+  foreach driver [[$block findNet $root] getITerms] {
+    if {[$driver isInputSignal]} {
+      foreach output [[$driver getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set time [pin_arrival_min $driver]
-        if {$time ne "" && $time <= $bound} {
-          lappend taps [list $net $time $driver]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set time [arrival_min [$iterm getName]]
+        lassign [[$iterm getInst] getLocation] tx ty
+        set distance [expr {(abs($tx - $x) + abs($ty - $y)) / $scale}]
+        if {$time eq ""} {
+          continue
         }
-      } elseif {[string match BUFx* [[[$driver getInst] getMaster] getName]]} {
-        foreach output [[$driver getInst] getITerms] {
+        set estimate [expr {$time + $buffer_delay + $distance * $wire_delay}]
+        if {$estimate <= $bound && ($best eq "" || $estimate > [lindex $best 2])} {
+          set best [list $net $time $estimate $distance]
+        }
+      } elseif {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
@@ -63,33 +114,29 @@ dict for {name root} $::sram_clock_nets {
       }
     }
   }
-  if {![llength $taps]} {
-    utl::error FLW 921 "No tap of $root arrives [expr {$advance * 1e12}] ps ahead of the registers of $bank."
+  if {$best eq ""} {
+    utl::error FLW 922 "No tap of $root below its root arrives [expr {$advance * 1e12}] ps ahead of the input registers of $name."
   }
 
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set chosen ""
-  foreach tap [lsort -real -decreasing -index 1 $taps] {
-    lassign $tap net time driver
-    $pin connect $net
-    estimate_parasitics -placement
-    set at_pin [pin_arrival_min $pin]
-    if {$at_pin ne "" && $at_pin <= $bound} {
-      lassign [[$driver getInst] getLocation] tx ty
-      set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double([$block getDbUnitsPerMicron])}]
-      set chosen [list $net $time $at_pin $distance]
-      break
-    }
-    $pin disconnect
-  }
-  if {$chosen eq ""} {
-    utl::error FLW 922 "No tap of $root keeps the clock pin of $name [expr {$advance * 1e12}] ps ahead of the registers of $bank."
-  }
-  lassign $chosen net time at_pin distance
-  puts [format "SRAM tap %s: %s, %.1f ps at the tap and %.1f ps at the pin at FF, bank mean %.1f ps, %.1f um away" \
-    $name [$net getName] [expr {$time * 1e12}] [expr {$at_pin * 1e12}] [expr {$mean * 1e12}] $distance]
+  lassign $best net time estimate distance
+  set index [dict size $sram_taps]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set buffered [odb::dbNet_create $block "sram_clock_$index"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $pin connect $buffered
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  dict set sram_taps $name [list [$net getName] $time $mean [llength $times] $distance]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {name tap} $sram_taps {
+  lassign $tap net time mean count distance
+  set at_pin [arrival_min [[[$block findInst $name] findITerm clk] getName]]
+  puts [format "SRAM tap %s: %s, %.1f ps at the tap, %.1f ps at the pin at FF, %.1f ps ahead of its %d input registers, %.1f um away" \
+    $name $net [expr {$time * 1e12}] [expr {$at_pin * 1e12}] [expr {($mean - $at_pin) * 1e12}] $count $distance]
 }
 estimate_parasitics -placement
 
