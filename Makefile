@@ -55,10 +55,10 @@ checks-bad: xcheck-bad floorplan-check-bad cells-check-bad
 ci:
 	bash scripts/ci.sh
 
-# Sign-off in full; the flow reaches placement so far, so the layout checks
-# have no routed database to read yet
-signoff: place
-	signoff run signoff/dcu.toml -j $(THREADS)
+# Sign-off in full, in both power configurations, and the own checks on the
+# final database, from the committed files
+signoff: final
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/flow build/signoff* build/xcheck* build/cells_bad

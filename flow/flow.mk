@@ -40,7 +40,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # a change to any of them starts the floorplan again.
 HOOKS = floorplan_pre scan_swap io_pins macro_place pdn scan_stitch place_post
 PHYSICAL_INPUTS = $(DCU_ROOT)/flow/config.mk $(DCU_ROOT)/flow/outline.mk \
-	$(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,$(HOOKS)) $(wildcard $(DCU_ROOT)/flow/sdc/*.sdc)
+	$(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,$(HOOKS)) \
+	$(patsubst %,$(DCU_ROOT)/flow/sdc/dcu_%.sdc,flow common func_ports test_ports)
 
 $(FLOW_RESULTS)/physical_inputs.stamp: $(PHYSICAL_INPUTS)
 	$(ORFS) clean_floorplan clean_place
@@ -165,3 +166,157 @@ flow-clean:
 		$(FLOW_WORK)/logs/asap7/dcu/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/reports/asap7/dcu/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/objects/asap7/dcu/$(FLOW_VARIANT)
+
+# Hand-off views of the final database, and our own checks on it
+# (FINAL_ODB=path for another database; its chain file is SCAN_CHAINS)
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS ?= $(patsubst %.odb,%.gds,$(FINAL_ODB))
+VIEWS ?= $(DCU_ROOT)/build/views
+VIEW_DIR = $(abspath $(VIEWS))
+VIEW_CORNERS = slow typical fast
+VIEW_SDC = dcu_common dcu_func_ports dcu_test_ports dcu_func dcu_shift dcu_capture dcu_view
+VIEW_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
+FINAL_CHECKS = $(DCU_ROOT)/build/final-checks
+
+.PHONY: views view-files views-check views-check-bad final-checks final-checks-bad
+
+# The three corners run side by side, one thread each.
+views:
+	$(MAKE) --no-print-directory -f $(DCU_ROOT)/flow/flow.mk -j 3 view-files
+	$(MAKE) --no-print-directory -f $(DCU_ROOT)/flow/flow.mk views-check
+
+view-files: $(VIEW_DIR)/dcu.lef $(VIEW_CORNERS:%=$(VIEW_DIR)/dcu_%.lib) \
+	$(VIEW_DIR)/dcu_scan_chains.txt $(VIEW_SDC:%=$(VIEW_DIR)/sdc/%.sdc) \
+	$(if $(filter 6_final.odb,$(notdir $(FINAL_ODB))),$(VIEW_DIR)/dcu.gds)
+
+# Abstract, netlists with and without supplies, and the SPEF
+$(VIEW_DIR)/dcu.lef: $(FINAL_ODB) $(DCU_ROOT)/flow/scripts/views_layout.tcl
+	mkdir -p $(VIEW_DIR)
+	cd $(VIEW_DIR) && DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
+		$(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_layout.tcl > $(VIEW_DIR)/layout.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/layout.log; exit 1; }
+	grep '^Parasitics' $(VIEW_DIR)/layout.log
+
+$(VIEW_DIR)/dcu.v: $(VIEW_DIR)/dcu.lef
+
+# Timing models, one session a corner
+$(VIEW_DIR)/dcu_%.lib: $(VIEW_DIR)/dcu.lef $(DCU_ROOT)/flow/scripts/views_timing.tcl \
+		$(wildcard $(DCU_ROOT)/flow/sdc/*.sdc)
+	DCU_ROOT=$(DCU_ROOT) DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) DCU_CORNER=$* \
+		FLOW_HOME=$(FLOW_HOME) $(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_timing.tcl \
+		> $(VIEW_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/timing_$*.log; exit 1; }
+	grep -E '^(Corner|worst slack)' $(VIEW_DIR)/timing_$*.log
+
+# Mode constraints, chains and layout
+$(VIEW_DIR)/sdc/%.sdc: $(DCU_ROOT)/flow/sdc/%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/dcu_scan_chains.json: $(SCAN_CHAINS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/dcu_scan_chains.txt: $(VIEW_DIR)/dcu_scan_chains.json $(DCU_ROOT)/scripts/chain_table.py
+	$(PYTHON) $(DCU_ROOT)/scripts/chain_table.py $< $@
+
+$(VIEW_DIR)/dcu.gds: $(FINAL_GDS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views-check:
+	$(OPENROAD_PYTHON) $(DCU_ROOT)/scripts/check_views.py --views $(VIEW_DIR) 2>&1 | tee $(VIEW_DIR)/check.log
+
+# The view check must fail on views broken on purpose: the fast model with
+# the slow timing, pins off their edge or turned round, and no M9 supply pin.
+VIEWS_BAD = $(VIEW_DIR)/bad
+
+views-check-bad: view-files
+	rm -rf $(VIEWS_BAD)
+	$(PYTHON) $(DCU_ROOT)/tests/views/make_bad.py $(VIEW_DIR) $(VIEWS_BAD)
+	if $(OPENROAD_PYTHON) $(DCU_ROOT)/scripts/check_views.py --views $(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; then \
+		echo "view check passed broken views"; exit 1; fi
+	while read -r expected; do \
+		grep -qF "$$expected" $(VIEWS_BAD)/check.log || { echo "missing failure: $$expected"; exit 1; }; \
+	done < $(DCU_ROOT)/tests/views/expected.txt
+	grep FAIL $(VIEWS_BAD)/check.log
+
+# Floorplan, groups and chains, cell shares, stagger steps and the four-state
+# run on the final netlist. Every check runs, and any failure fails the target.
+final-checks: $(VIEW_DIR)/dcu.v
+	mkdir -p $(FINAL_CHECKS)
+	failed=0; \
+	echo "=== Floorplan, stagger groups and chains"; \
+	$(CHECK_FLOORPLAN) --odb $(FINAL_ODB) --scan $(SCAN_CHAINS) --stage final 2>&1 \
+		| tee $(FINAL_CHECKS)/floorplan.log || failed=$$((failed + 1)); \
+	echo "=== SLVT and hold-buffer shares"; \
+	$(OPENROAD_PYTHON) $(DCU_ROOT)/scripts/check_cells.py --odb $(FINAL_ODB) 2>&1 \
+		| tee $(FINAL_CHECKS)/cells.log || failed=$$((failed + 1)); \
+	echo "=== Stagger steps"; \
+	spef=$(VIEW_DIR)/dcu.spef; [ -f $$spef ] || spef=; \
+	DCU_ODB=$(FINAL_ODB) DCU_SPEF=$$spef FLOW_HOME=$(FLOW_HOME) $(VIEW_OPENROAD) \
+		$(DCU_ROOT)/flow/scripts/stagger_steps.tcl > $(FINAL_CHECKS)/stagger.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(Stagger|typical|slow|fast|step|Error|\[ERROR)' $(FINAL_CHECKS)/stagger.log; \
+	echo "=== Four-state run on the final netlist"; \
+	XCHECK_OUT=$(FINAL_CHECKS)/xcheck XCHECK_NETLIST=$(VIEW_DIR)/dcu.v bash $(DCU_ROOT)/scripts/xcheck.sh \
+		|| failed=$$((failed + 1)); \
+	echo "final checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each final check must fail on its bad input: a routed database with the
+# groups unbalanced, a fast stagger step and no routing, and a netlist with
+# an open register input behind cp_rsp_valid. The cell check is the placed
+# one, whose bad input is cells-check-bad.
+FINAL_BAD = $(FINAL_CHECKS)/bad
+FINAL_BAD_CASE = $(DCU_ROOT)/tests/final_checks
+
+final-checks-bad: $(VIEW_DIR)/dcu.v
+	rm -rf $(FINAL_BAD)
+	mkdir -p $(FINAL_BAD)
+	GOOD_ODB=$(FINAL_ODB) BAD_ODB=$(FINAL_BAD)/6_final.odb $(VIEW_OPENROAD) $(FINAL_BAD_CASE)/mutate.tcl \
+		> $(FINAL_BAD)/mutate.log
+	$(PYTHON) $(FINAL_BAD_CASE)/break_netlist.py $(VIEW_DIR)/dcu.v $(FINAL_BAD)/dcu.v
+	if $(CHECK_FLOORPLAN) --odb $(FINAL_BAD)/6_final.odb --scan $(SCAN_CHAINS) --stage final \
+		> $(FINAL_BAD)/floorplan.log 2>&1; then echo "final floorplan check passed a bad database"; exit 1; fi
+	if DCU_ODB=$(FINAL_BAD)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(VIEW_OPENROAD) \
+		$(DCU_ROOT)/flow/scripts/stagger_steps.tcl > $(FINAL_BAD)/stagger.log 2>&1; then \
+		echo "stagger check passed a bad database"; exit 1; fi
+	if XCHECK_OUT=$(FINAL_BAD)/xcheck XCHECK_NETLIST=$(FINAL_BAD)/dcu.v bash $(DCU_ROOT)/scripts/xcheck.sh \
+		> $(FINAL_BAD)/xcheck.log 2>&1; then echo "four-state check passed a bad netlist"; exit 1; fi
+	cat $(FINAL_BAD)/floorplan.log $(FINAL_BAD)/stagger.log $(FINAL_BAD)/xcheck.log > $(FINAL_BAD)/checks.log
+	while read -r expected; do \
+		grep -qE "$$expected" $(FINAL_BAD)/checks.log || { echo "missing failure: $$expected"; exit 1; }; \
+	done < $(FINAL_BAD_CASE)/expected.txt
+	grep -E '^(FAIL|step FAIL|xcheck: (FAIL|cycle))' $(FINAL_BAD)/checks.log
+
+# Scan simulation through every chain of the routed netlist, at both ends of
+# the scan_en window and at the SS and FF stagger (SCAN_NETLIST=path for a
+# netlist, otherwise one is written from SCAN_ODB)
+.PHONY: scan-sim scan-sim-bad
+SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_NETLIST ?=
+SCAN_SIM_WORK ?= $(DCU_ROOT)/build/scan-sim/run
+SCAN_SIM_JOBS ?= 3
+SCAN_SIM = $(PYTHON) $(DCU_ROOT)/scripts/scan_sim.py --odb $(SCAN_ODB) --jobs $(SCAN_SIM_JOBS) \
+	$(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
+scan-sim:
+	mkdir -p $(SCAN_SIM_WORK)
+	$(SCAN_SIM) --chains $(SCAN_CHAINS) --work $(SCAN_SIM_WORK) 2>&1 | tee $(SCAN_SIM_WORK)/scan_sim.log
+
+# The scan simulation must fail on a chain file broken on purpose: two flops
+# of chain 5 swapped and the inversion of chain 12 flipped. The FF corner alone
+# is run, with both ends of the window.
+SCAN_SIM_BAD = $(SCAN_SIM_WORK)-bad
+SCAN_SIM_BAD_CASE = $(DCU_ROOT)/tests/scan
+
+scan-sim-bad:
+	mkdir -p $(SCAN_SIM_BAD)
+	$(PYTHON) $(SCAN_SIM_BAD_CASE)/break_chains.py $(SCAN_CHAINS) $(SCAN_SIM_BAD)/dcu_scan_chains.json
+	if $(SCAN_SIM) --corners ff --chains $(SCAN_SIM_BAD)/dcu_scan_chains.json --work $(SCAN_SIM_BAD) \
+		> $(SCAN_SIM_BAD)/scan_sim.log 2>&1; then \
+		echo "scan-sim passed a broken chain file"; exit 1; fi
+	while read -r expected; do \
+		grep -qE "$$expected" $(SCAN_SIM_BAD)/scan_sim.log || { echo "missing failure: $$expected"; exit 1; }; \
+	done < $(SCAN_SIM_BAD_CASE)/expected.txt
+	grep -E 'FAIL' $(SCAN_SIM_BAD)/scan_sim.log

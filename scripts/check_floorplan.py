@@ -17,6 +17,7 @@ CHANNEL_MIN = 14.0
 GROUPS = 4
 CHAINS_PER_GROUP = 4
 LENGTH_SPREAD = 0.05
+GROUP_SPREAD = 0.10
 # At placement the cells have yet to grow by repair, the clock tree and hold
 # buffers, so the figure must lie between the target and this fraction of it.
 PLACED_FLOOR = 1 / 1.30
@@ -138,6 +139,8 @@ def check_utilization(check, block, settings, stage, macros, halo):
     check.note(f"utilization {100 * utilization:.1f}% of the core less the macros "
                f"(target {100 * target:.0f}%), {100 * everything:.1f}% with the macros counted")
     if stage == "final":
+        check.note(f"{100 * target:.0f}% target {'met' if utilization >= target else 'missed'}: "
+                   f"{100 * (utilization - target):+.1f} points, the bound is {100 * FINAL_TOLERANCE:.0f} point")
         check.expect(abs(utilization - target) <= FINAL_TOLERANCE,
                      f"utilization {100 * utilization:.1f}% is not within 1 point of {100 * target:.0f}%")
     else:
@@ -166,7 +169,7 @@ def check_utilization(check, block, settings, stage, macros, halo):
                     row_area[name] += overlap * (box[3] - box[1])
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced():
+        if master.isBlock() or not inst.isPlaced() or master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
             continue
         box = box_um(block, inst.getBBox())
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -333,7 +336,33 @@ def check_layers(check, block, settings):
                f"supply on {' '.join(sorted(supply_layers))}")
 
 
-def check_chains(check, block, path):
+def check_routed(check, block):
+    routed = sum(1 for net in block.getNets() if net.getWire() is not None)
+    check.expect(routed > 0, "the database has no detailed routing, so it is not the final one")
+    check.note(f"{routed} nets with detailed routing")
+
+
+def check_groups(check, block, sources):
+    """Scan flops by the group clock that reaches them, each within GROUP_SPREAD of a quarter."""
+    counts = collections.Counter()
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("SDFH"):
+            counts[sources.get(clock_source(inst.findITerm("CLK"), sources))] += 1
+    check.expect(counts[None] == 0, f"{counts[None]} scan flops are reached by no group clock")
+    total = sum(counts[group] for group in range(GROUPS))
+    if not check.expect(total > 0, "no scan flop is reached by a group clock"):
+        return
+    quarter = total / GROUPS
+    for group in range(GROUPS):
+        offset = counts[group] / quarter - 1
+        check.expect(abs(offset) <= GROUP_SPREAD, f"group {group} holds {counts[group]} flops, "
+                     f"{100 * offset:+.1f}% from a quarter of {total}")
+    check.note(f"group balance in the database: {' / '.join(str(counts[g]) for g in range(GROUPS))} flops, "
+               f"largest offset {100 * max(abs(counts[g] / quarter - 1) for g in range(GROUPS)):.1f}% "
+               f"(limit {100 * GROUP_SPREAD:.0f}%)")
+
+
+def check_chains(check, block, path, stage):
     try:
         with open(path) as handle:
             definition = json.load(handle)
@@ -354,6 +383,8 @@ def check_chains(check, block, path):
             if match:
                 sources[name] = int(match.group(1))
     check.expect(len(sources) == GROUPS, f"found {len(sources)} group clock sources, expected {GROUPS}")
+    if stage == "final":
+        check_groups(check, block, sources)
 
     scan_flops = {inst.getName().replace("\\", "") for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("SDFH")}
@@ -454,7 +485,9 @@ def main():
         check_utilization(check, block, settings, args.stage, macros, halo)
         check_pins(check, block, macros)
         check_layers(check, block, settings)
-        check_chains(check, block, args.scan)
+        check_chains(check, block, args.scan, args.stage)
+        if args.stage == "final":
+            check_routed(check, block)
     except Exception as error:  # a check that cannot run fails
         check.expect(False, f"check could not run: {type(error).__name__}: {error}")
 

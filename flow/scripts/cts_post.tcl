@@ -80,6 +80,7 @@ dict for {name root} $::sram_clock_nets {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
   set best ""
+  set earliest ""
   set pending {}
   foreach driver [[$block findNet $root] getITerms] {
     if {[$driver isInputSignal]} {
@@ -93,6 +94,9 @@ dict for {name root} $::sram_clock_nets {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {[string match sram_clock_* [$net getName]]} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set time [arrival_min [$iterm getName]]
@@ -105,6 +109,9 @@ dict for {name root} $::sram_clock_nets {
         if {$estimate <= $bound && ($best eq "" || $estimate > [lindex $best 2])} {
           set best [list $net $time $estimate $distance]
         }
+        if {$earliest eq "" || $estimate < [lindex $earliest 2]} {
+          set earliest [list $net $time $estimate $distance]
+        }
       } elseif {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -115,7 +122,11 @@ dict for {name root} $::sram_clock_nets {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 922 "No tap of $root below its root arrives [expr {$advance * 1e12}] ps ahead of the input registers of $name."
+    if {$earliest eq ""} {
+      utl::error FLW 922 "No tap of $root below its root gives $name a clock arrival."
+    }
+    utl::warn FLW 924 "No tap of $root below its root is estimated [expr {$advance * 1e12}] ps ahead of the input registers of $name; the earliest is used."
+    set best $earliest
   }
 
   lassign $best net time estimate distance

@@ -10,8 +10,19 @@ foreach {corner tag} {typical TT slow SS fast FF} {
   }
 }
 read_db $::env(DCU_ODB)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics
+# A routed database comes with its SPEF, which holds the kit's one RC corner.
+if {[info exists ::env(DCU_SPEF)] && $::env(DCU_SPEF) ne ""} {
+  foreach corner {typical slow fast} {
+    read_spef -corner $corner $::env(DCU_SPEF)
+  }
+  puts "Stagger step parasitics extracted, from $::env(DCU_SPEF)"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "Stagger step parasitics estimated from placement"
+}
 
 # The steps hang off scan_clk with no clock defined, so an unclocked input
 # delay gives the path its start.

@@ -51,7 +51,9 @@ module xcheck_tb;
     .scan_out    (scan_out)
   );
 
-  wire [21:0] control = {snp0_ready, snp1_ready, fill_ready, inv_valid, cp_req_ready, cp_rsp_valid, scan_out};
+  // scan_out is scan data, not control: in the netlist it carries the last
+  // flop of each chain, which has no reset and stays unknown until a flush.
+  wire [5:0] control = {snp0_ready, snp1_ready, fill_ready, inv_valid, cp_req_ready, cp_rsp_valid};
 
   integer cycle;
   integer unknown;
