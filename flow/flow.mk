@@ -17,6 +17,11 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dcu/$(FLOW_VARIANT)
 # for sizing once they are swapped in.
 DCU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# Setup repair after the tree and at global route takes 5 to 40 s an
+# iteration at this size (run 8), so it works on the worst 5% of the
+# violating endpoints.
+DCU_TNS_END_PERCENT ?= 5
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(DCU_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -25,7 +30,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OPENROAD_EXE=$(shell command -v openroad) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
-	DONT_USE_CELLS='$(DCU_DONT_USE)'
+	DONT_USE_CELLS='$(DCU_DONT_USE)' \
+	TNS_END_PERCENT=$(DCU_TNS_END_PERCENT)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -158,7 +158,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup, then hold, at both corners
-repair_timing_helper -setup
+# Setup repair takes the gate-enable paths from -209 to -68 ps in 160
+# iterations, but needs 5 to 40 s an iteration at this size (run 8), so it
+# is cut off at 150 iterations.
+repair_timing_helper -setup -max_iterations 150
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
