@@ -19,7 +19,8 @@ DCU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # Setup repair after the tree and at global route takes 5 to 40 s an
 # iteration at this size (run 8), so it works on the worst 5% of the
-# violating endpoints.
+# violating endpoints. The stock repair at global route is left out, and
+# our own hook repairs slew and capacitance there.
 DCU_TNS_END_PERCENT ?= 5
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -31,7 +32,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS='$(DCU_DONT_USE)' \
-	TNS_END_PERCENT=$(DCU_TNS_END_PERCENT)
+	TNS_END_PERCENT=$(DCU_TNS_END_PERCENT) \
+	SKIP_INCREMENTAL_REPAIR=1
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -64,18 +66,23 @@ place: $(FLOW_RESULTS)/physical_inputs.stamp
 	$(ORFS) place
 
 # The clock tree hooks are not tracked by ORFS either, so a change to them
-# starts the tree again.
-CLOCK_INPUTS = $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,cts_pre cts_post grt_post)
+# starts the tree again, and a change to the global route hook the routing.
+CLOCK_INPUTS = $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,cts_pre cts_post)
 
 $(FLOW_RESULTS)/clock_inputs.stamp: $(CLOCK_INPUTS)
 	$(ORFS) clean_cts clean_route clean_finish
 	mkdir -p $(FLOW_RESULTS)
 	touch $@
 
+$(FLOW_RESULTS)/route_inputs.stamp: $(DCU_ROOT)/flow/scripts/grt_post.tcl
+	$(ORFS) clean_route clean_finish
+	mkdir -p $(FLOW_RESULTS)
+	touch $@
+
 cts: place $(FLOW_RESULTS)/clock_inputs.stamp
 	$(ORFS) cts
 
-grt: cts
+grt: cts $(FLOW_RESULTS)/route_inputs.stamp
 	$(ORFS) grt
 
 route: grt
