@@ -48,8 +48,9 @@ cells-check-bad:
 # Own checks of the targets that sign-off does not measure, on the placed database
 checks: xcheck floorplan-check cells-check stagger
 
-# Each own check seen to fail on a bad input
-checks-bad: xcheck-bad floorplan-check-bad cells-check-bad
+# Each own check seen to fail on a bad input; the last three need the final
+# database
+checks-bad: xcheck-bad floorplan-check-bad cells-check-bad scan-sim-bad final-checks-bad views-check-bad
 
 # Everything CI runs, in order
 ci:

@@ -40,7 +40,7 @@ eased.
      - ``scan_en`` switches the group muxes while a delayed clock is high, which gives a group an extra or short edge.
      - high
      - ``scan_clk`` is held low a full period around capture, and ``scan_en`` changes only in that time, after the slowest delayed copy has fallen.
-     - ``test=shift`` follows the protocol; the scan simulation on the final netlist is not built yet
+     - ``test=shift`` follows the protocol; ``make scan-sim`` moves ``scan_en`` at both ends of the window on the final netlist
    * - R6
      - In shift, the unconditioned D check of ``SDFH`` asks for up to 2.3 ns of hold between groups.
      - high
@@ -100,7 +100,7 @@ eased.
      - ``scan_en`` raised while group 3's delayed copy is still high gives that group an extra edge after capture.
      - medium
      - ``scan_en`` may change only after the slowest delayed copy has fallen (2.5 ns after ``scan_clk`` falls) and at least 1.0 ns before the next rising edge.
-     - protocol in the interface specification; the scan simulation at both limits is planned for the final netlist and not built yet
+     - protocol in the interface specification; ``make scan-sim`` on the final netlist at both limits, with the SS and FF stagger
    * - B1
      - Found by the testbench after the RTL landed. A snoop of L leaves its input buffer and waits in the bank queue. A fill of L is accepted next, so the snoop did not poison it, and the bank runs the fill's lookup first. The snoop's lookup then clears the fill's sharer bit, and a later write of L reaches no one.
      - high

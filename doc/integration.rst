@@ -3,9 +3,10 @@ Clarkston-DCU integration notes
 
 The GPU top places eight copies of ``dcu``. Each copy is one hard block with
 its own clock tree, power grid up to M9 and scan chains. This page lists what
-the top must provide and what it gets. The flow does not write the hand-off
-views yet: the table gives the plan, and only the SDC files and the chain
-file written at placement exist today.
+the top must provide and what it gets. ``make views`` writes the views into
+``build/views`` from the final database and checks them against each other.
+The timing models rest on the SRAMs' typical-only view with a 10% derate, so
+their SRAM arcs are estimates.
 
 Hand-off views
 --------------
@@ -24,19 +25,19 @@ Hand-off views
      - Pins on their edges, obstructions on M1 to M7, power pins on M8 and M9.
    * - Liberty timing model
      - ``make views``
-     - One file per corner (SS, TT, FF), each written in a session with only that corner loaded.
+     - One file per corner (SS, TT, FF), each written in a session with only that corner loaded, from the func constraints without the port driving cell. The models carry no OCV derate.
    * - Netlist
      - ``make views``
      - The final netlist with scan chains.
    * - SPEF
      - ``make views``
-     - One file per corner from the routed database.
+     - Extracted from the routed database. The kit's extraction rules have one RC corner, so one file serves every corner.
    * - SDC
      - committed
      - ``flow/sdc/dcu_func.sdc``, ``dcu_shift.sdc`` and ``dcu_capture.sdc``.
    * - Scan definition
      - ``make views``
-     - The 16 chains, their stagger groups, lengths, lockup latches and the inversion of each chain.
+     - The 16 chains as JSON (``dcu_scan_chains.json``) and as a table: stagger group, length, head and tail cells, lockup latch, retiming flop and the inversion of each chain.
 
 Clocks and resets
 -----------------

@@ -376,7 +376,10 @@ enable and the output buffer's pop, which the 550 ps left of the cycle covers.
 The SRAM clock pins are driven from an early tap of their group's tree, at
 least 50 ps ahead of the bank registers at FF (about 75 ps at SS). The macros'
 55 ps hold is then met without buffers on their 137 inputs, and the read path
-gains the same time.
+gains the same time. Each macro gets a clock buffer of its own beside its
+clock pin, fed from the tap. Hung on the tree's nets directly, the long wires
+to the macros slowed the group roots they hung on. The reference is the mean
+FF arrival of the registers that drive the macro's inputs.
 
 Floorplan
 ---------
@@ -388,20 +391,20 @@ floorplan script computes both.
 
 The twelve macros take 12 x 16.72 x 84 = 16,854 um2. ``flow/floorplan.py``
 derives the outline from the synthesized netlist and writes
-``flow/outline.mk``. With 24 tracker entries the netlist has 7,587 um2 of
-cells and 11,055 flops. The swap to scan flops adds 806 um2, and we allow 15%
+``flow/outline.mk``. With 24 tracker entries the netlist has 7,586 um2 of
+cells and 11,055 flops. The swap to scan flops adds 806 um2, and we allow 10%
 growth to the final database for repair, the clock tree and hold buffers,
-which gives 9,652 um2, plus about 193 um2 of taps. At 56% that needs
-17,580 um2 outside the macros, so the core is about 34,430 um2.
+which gives 9,231 um2, plus about 189 um2 of taps. At 56% that needs
+16,820 um2 outside the macros, so the core is about 33,680 um2. The first
+clock tree grew the placed scan netlist by 6% before hold repair had ended,
+which is where the 10% comes from.
 
 The core is six macros wide (100.3 um) plus three channels and two 1.09 um
 edge margins, and the long side runs north to south. Channels of the minimum
-14 um would give a ratio of 1.7, so they are widened to 16.36 um, which gives
-a 151.58 um wide core. The height is rounded up to a multiple of 2.16 um (the
-row height and the M4 track pitch line up there), 228.96 um, a ratio of
-1.51. The die is 155.90 x 233.28 um (36,368 um2). The 15% growth is an
-estimate until the first routed run, and the outline is derived again from
-the netlist at RTL freeze.
+14 um would give a ratio of 1.7, so they are widened to 15.77 um, which gives
+a 149.80 um wide core. The height is rounded up to a multiple of 2.16 um (the
+row height and the M4 track pitch line up there), 226.80 um, a ratio of
+1.51. The die is 154.12 x 231.12 um (35,619 um2).
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +416,7 @@ the netlist at RTL freeze.
      - Banks 0 and 1, flush with the south core edge.
    * - North row
      - Banks 2 and 3, flush with the north core edge.
-   * - Band between the rows, 60.96 um
+   * - Band between the rows, 58.80 um
      - Snoop input and window match (south side), tracker and bank schedulers (middle), output stage and acknowledge counts (north side), command channel and fence (west end), clock control (east end, by the clock pins).
 
 In each row the six macros form three channels. Each channel has a macro on
@@ -478,15 +481,16 @@ the ports keep their handshake rules.
    * - ``shift``
      - Test mode: no state changes on ``core_clk``, shift at the 5 ns ``scan_clk`` with the protocol's dead periods, capture pulses.
 
-These checks are planned and not built yet, because they need the routed
-netlist:
-
-* a scan simulation through every chain of the final netlist: flush, then
-  load, capture and unload with the test protocol, with ``scan_en`` switched
-  at both ends of its window (2.5 ns after ``scan_clk`` falls and 1.0 ns
-  before it rises) and the slow corner's stagger (second review, case 4, and
-  R5);
-* the shift power and IR case, with every flop toggling on each shift cycle.
+Two checks run on the final netlist. The scan simulation (``make scan-sim``,
+described in ``tests/scan/README.rst``) flushes every chain, then loads,
+captures and unloads two patterns with the test protocol, with ``scan_en``
+switched at exactly both ends of its window (2.5 ns after ``scan_clk`` falls
+and 1.0 ns before it rises) and the stagger delay cells at their SS and at
+their FF delay (second review, case 4, and R5). The expected captured values
+come from a zero-delay run of the same netlist with the loaded state forced
+in, so it checks the chains, the stagger and the protocol rather than the
+logic. The shift power and IR case is the shift run's 300 pulses with every
+flop toggling on each pulse, as the second power configuration of sign-off.
 
 The unit sustains ``TRACKER_ENTRIES / 64`` fills per cycle at 24 and 32
 entries. At 48 entries the workload measured 0.576 fills per cycle against

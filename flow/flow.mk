@@ -41,7 +41,7 @@ SHELL := /bin/bash
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place cts grt route final outline ci-place place-checks floorplan-check \
-	floorplan-check-bad signoff-early stagger shift-hold clock-report picture flow-clean
+	floorplan-check-bad signoff-early stagger shift-hold clock-report picture routed-picture flow-clean
 
 # Stages
 # ORFS does not track the outline, the hooks or the sourced constraints, so
@@ -168,6 +168,11 @@ clock-report:
 		| grep -E '^(Corner|Group|SRAM|Clock)'
 
 # Picture of the placed design: macros, flops coloured by unit, other logic grey
+# The routed layout, from the final GDS
+routed-picture:
+	$(PYTHON_EXE) $(DCU_ROOT)/flow/scripts/routed_picture.py --gds $(FLOW_RESULTS)/6_final.gds \
+		--output $(DCU_ROOT)/runs/routed.png
+
 picture:
 	echo "read_db $(PLACE_ODB); source $(DCU_ROOT)/flow/scripts/picture_boxes.tcl" > $(FLOW_WORK)/picture.tcl
 	DCU_BOXES=$(FLOW_WORK)/picture_boxes.tsv $(OPENROAD) $(FLOW_WORK)/picture.tcl > /dev/null
