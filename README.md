@@ -12,39 +12,54 @@ gating.
 
 ![Placed dcu: twelve SRAMs in two rows with their channels, the band between](runs/placed.png)
 
-The design is **not signed off**. CI takes the flow through detailed
-placement with scan stitched. A first clock-tree and global-route pass
-(run record "First clock tree and global route") routed globally with no
-overflow but missed setup at SS by 381 ps, mostly through the reset bound in
-the flow's constraints and early clock-gate clocks; detailed routing, GDS and
-the full sign-off run are the next work. Nothing below rests on a routed
-database.
+The design is **not signed off**. Run 8 took it from synthesis through the
+clock tree and global route with no overflow (run record "Clock tree with
+SRAM clock buffers, repair and global route"); its
+detailed routing, the GDS and the full `signoff` run in both power
+configurations are the next work. The largest misses so far are setup at SS
+on the clock-gate enables of the bank queues and the tracker, whose gates
+clock well ahead of their registers (-90.5 ps at global route), and the hold
+of the scan retiming flops (-49.2 ps).
+
+RTL freeze is not declared. Run 8 calls for one more RTL change: the
+enables of the bank-queue, tracker and snoop-input clock gates miss setup
+because their gates clock ahead of their registers, and the logic behind
+them is about 830 ps at SS. The outline of run 8 (core 149.796 x 226.800 um,
+die 154.116 x 231.120 um = 35,619 um2) was sized for 10% growth from the
+scan netlist; run 8 measured 17%, and `flow/floorplan.py --growth 1.17`
+gives core 152.226 x 228.960 um and die 156.546 x 233.280 um (36,519 um2,
+ratio 1.50). The outline is fixed with the freeze, from the area that the
+run after the RTL change measures.
 
 ## Targets and results
 
-Figures come from the CI run of commit 95ace0a (`make ci` on a clean clone,
-run record "Placement in the CI run") unless the last column says otherwise.
+Figures come from run 8 (run record "Clock tree with SRAM clock buffers,
+repair and global route"), at the stage that the last
+column names, unless it says otherwise. The bench figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on this RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +17.6 ps setup WNS in func after placement, ideal clocks (target: no worse than -50 ps) | CI run |
-| Hold | met at FF, 10 ps uncertainty, every mode | not repaired yet (-19.4 ps before the clock tree) | CI run |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -90.5 ps setup WNS at SS after global route (-39.3 ps after the tree), flow constraints; the worst paths end at clock-gate enables | run 8, global route |
+| Hold | met at FF, 10 ps uncertainty, every mode | -49.2 ps at global route (scan retiming flops); 5,885 hold buffers after the tree | run 8, global route |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
 | Snoop to invalidation | at most 8 cycles | 7 cycles | bench `test=latency` |
 | Fills | `TRACKER_ENTRIES / 64` per cycle | 37.2 per 100 cycles at 24 entries (0.992 of the target) | bench `test=workload` |
 | `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
-| Cells | about 50,000 placed | 51,712 at synthesis, 50,765 placed plus taps | CI run |
-| Utilization | 56% of the core less the macros at the final database | 47.8% at placement (73.1% counting the macros, as sign-off does); the outline is sized for 56% after 15% growth | CI run |
-| Outline | about 1.5:1 | core 151.58 x 228.96 um (1.51:1), die 155.90 x 233.28 um = 36,368 um2 | `flow/outline.mk` |
-| SLVT | at most 28% of cells | 12.8% | CI run, `make cells-check` |
-| Hold buffers | under 8% of cell area | none inserted yet | |
-| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | 0.48 ns steps at TT, group 3 at 2.25 ns at SS, 0.34 ns steps at FF | CI run, `make stagger` |
-| Stagger groups | a quarter of the flops each within 10% | 2,719 / 2,756 / 2,692 / 2,888 (within 4.5%) | CI run |
-| Chains | 16, four per group, within 5% inside a group | 673 to 722 flops, equal within each group | CI run |
-| IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | not run | |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | CI run |
-| Coverage | 90% of lines and branches | 434 of 434 lines, 211 of 211 branches | CI run |
+| Cells | about 50,000 placed | 51,700 at synthesis, 64,566 after the tree with 5,885 hold buffers | run 8 |
+| Utilization | 56% of the core less the macros at the final database | 49.8% at placement (74.7% counting the macros, as sign-off does); 57.5% at global route (9,842 um2 of cells) | run 8, `make final-checks` on the placed database, global route report |
+| Outline | about 1.5:1 | core 149.80 x 226.80 um (1.51:1), die 154.12 x 231.12 um = 35,619 um2 | `flow/outline.mk` |
+| SLVT | at most 28% of cells | 12.8% at placement | run 8 |
+| Hold buffers | under 8% of cell area | 5,885 inserted after the tree (+3.2% area) | run 8, clock tree |
+| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | 0.48 to 0.51 ns steps at TT, group 3 at 2.31 ns at SS, 0.34 to 0.36 ns steps at FF | run 8 placed database |
+| Stagger groups | a quarter of the flops each within 10% | 2,719 / 2,756 / 2,692 / 2,888 (within 4.5%) | run 8 |
+| Chains | 16, four per group, within 5% inside a group | 673 to 722 flops, equal within each group | run 8 |
+| SRAM clocks | at least 50 ps ahead of the bank registers at FF | 35 to 91 ps ahead of the bank's mean register arrival (8 of 12 under 50) | run 8, `make clock-report` after the tree |
+| Scan simulation | every chain, both ends of the `scan_en` window | 64 of 64 chain and case lines pass on the global-routed netlist | run 8, `make scan-sim` |
+| IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | not run yet | |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off, this RTL |
+| Coverage | 90% of lines and branches | 434 of 434 lines, 211 of 211 branches | CI run of 95ace0a |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
@@ -57,12 +72,29 @@ apply.
 
 ## Open items and known weaknesses
 
-- Detailed routing, GDS, the full sign-off run, the shift power and IR case,
-  the scan simulation through every chain on the final netlist and the
-  hand-off views are not built yet. The clock-tree and global-route stages
-  exist but have not closed timing: -381 ps setup at SS after global route,
-  hold repair not finished, three SRAM clock pins later than their bank's
-  registers.
+- Detailed routing, fill, the GDS and the full sign-off run in both power
+  configurations (`make signoff`) have not finished, so `signoff/pending`
+  does not exist yet and the IR drop, power, DRC and LVS are not measured.
+- Setup after global route is -90.5 ps at SS. The worst endpoints are the
+  enables of the clock gates of the bank queues, the tracker entries and the
+  snoop inputs: their gates clock 140 to 170 ps ahead of the registers that
+  launch the enables, and the enable logic from the snoop head address
+  through the window match takes about 830 ps at SS. Setup repair after the
+  tree is bounded at 150 iterations because it slowed to 40 s an iteration.
+- Hold after repair stands at -50 ps on the scan retiming flops at the chain
+  tails (`scan_retime_*`), which hold repair did not move.
+- Eight of the twelve SRAM clock pins are 35 to 47 ps ahead of their bank's
+  mean register arrival at FF, under the plan's 50 ps; the tap step met
+  53 to 85 ps against the registers that drive each macro, before hold
+  repair.
+- Utilization at global route is 57.5%, over the 56% the outline was sized
+  for: the growth from the scan netlist was 17%, not the 10% assumed
+  (5,885 hold buffers). The outline was not derived again from this figure
+  in this pass.
+- The scan simulation leaves 10% of the captured bits unchecked: flops that
+  capture SRAM read data, which the kit model drives unknown after a clock
+  with the chip enable low. Only the stagger cells carry delays there, so
+  skew and hold stay with static timing.
 - Hold in shift with the stagger as ideal latency leaves one endpoint below
   zero before the clock tree, the D pin of a lockup latch (`make shift-hold`).
 - The scan ports are timed against the mean arrival of `scan_clk` over all
@@ -117,9 +149,12 @@ own checks failing on a broken input.
 | `make synth`, `make floorplan`, `make place` | flow stages; `make outline` derives the outline again |
 | `make shift-hold` | hold in shift with the stagger as ideal latency |
 | `make picture` | the placed picture in runs/ |
-| `make cts`, `make route`, `make final` | later flow stages (first pass; `make final` has not been run through) |
+| `make cts`, `make grt`, `make route`, `make final` | later flow stages, to the routed database and GDS |
 | `make clock-report` | clock latency and skew by stagger group and at the SRAM clock pins |
-| `make signoff` | the full sign-off run (fails until the flow routes) |
+| `make scan-sim` | the scan simulation through every chain of the final netlist (`make scan-sim-bad` on a broken chain file) |
+| `make final-checks` | utilization, row density, groups and chains, cell shares, stagger steps and the four-state run on the final database and netlist (`make final-checks-bad`) |
+| `make views` | the hand-off views in `build/views`, checked against each other (`make views-check-bad`) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff` in both power configurations (`signoff run signoff/dcu.toml` and `-D variant=shift`) and the own checks above; the last line counts the steps |
 
 ## Layout of the repository
 
