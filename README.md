@@ -40,7 +40,7 @@ column names, unless it says otherwise. The bench figures come from
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | -90.5 ps setup WNS at SS after global route (-39.3 ps after the tree), flow constraints; the worst paths end at clock-gate enables | run 8, global route |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | func at placement with ideal clocks -43.6 ps (target: no worse than -50 ps); -39.3 ps after the tree and -90.5 ps after global route with the flow's constraints; the worst paths end at clock-gate enables | run 8, `make place-checks`, clock tree, global route |
 | Hold | met at FF, 10 ps uncertainty, every mode | -49.2 ps at global route (scan retiming flops); 5,885 hold buffers after the tree | run 8, global route |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
