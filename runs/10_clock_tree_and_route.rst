@@ -116,7 +116,15 @@ Next run
 * The clock-gate enables need an RTL change rather than more repair: the
   enable logic from the snoop head address through the window match to the
   bank queue's slot select is about 830 ps at SS, and the gates clock 140 to
-  170 ps ahead of the launching registers.
-* Find why hold repair cannot move the retiming flops at the chain tails
-  (``scan_retime_*``, -50 ps), before the next 68-minute hold repair.
+  170 ps ahead of the launching registers. Registering the window match
+  result with the snoop head would take it off these paths for one cycle of
+  latency (7 to 8 cycles, inside the limit of 8); the specification, the
+  model and the bench would change with it.
+* The retiming flops at the chain tails (``scan_retime_*``) still miss hold.
+  With placement parasitics on the tree database, ``scan_retime_15/D`` reads
+  -28.3 ps at FF behind three hold buffers: the retiming flops and lockup
+  latches sit on one branch of the test clock mux's own tree, whose leaf
+  (nine sinks, 41 fF) reaches them with a 111 ps slew, so their clock is
+  late and their hold time is 24.5 ps. That branch needs splitting by
+  location, or the flops a tap of the group 0 tree near them.
 * Derive the outline from the measured growth (17%).
