@@ -99,6 +99,27 @@ Setup lost 51 ps from the tree to global route. Detailed routing was started
 at -90.5 ps, beyond "nearly met", because this pass must reach a routed GDS
 and a full sign-off run however dirty; the misses are for the next pass.
 
+``signoff run --early`` on the global-routed database (ideal clocks, no
+parasitics) passed its lock, placement, sdc, constrained and exceptions
+checks in 12 minutes, with 70,585 timed endpoints.
+
+Detailed routing
+----------------
+
+Detailed routing ran with 14 threads (``make -f flow/flow.mk final
+NUM_CORES=14``), since nothing else was running. Pin access and track
+assignment took 16 minutes, the first iteration 33 minutes and the second
+47 minutes, at 27 GB peak::
+
+    [INFO DRT-0199]   Number of violations = 26345.
+    ...
+    [INFO DRT-0199]   Number of violations = 5189.
+
+The run was stopped in the third iteration, when the working session ended,
+so no routed database, GDS or sign-off run came out of run 8. At this rate
+detailed routing needs two hours or more, and the next pass has to allow for
+that before its sign-off run.
+
 Scan simulation
 ---------------
 

@@ -14,8 +14,9 @@ gating.
 
 The design is **not signed off**. Run 8 took it from synthesis through the
 clock tree and global route with no overflow (run record "Clock tree with
-SRAM clock buffers, repair and global route"); its
-detailed routing, the GDS and the full `signoff` run in both power
+SRAM clock buffers, repair and global route"). Its detailed routing was
+stopped in the third iteration (5,189 violations after the second, 33 and
+47 minutes for the first two), so the GDS and the full `signoff` run in both power
 configurations are the next work. The largest misses so far are setup at SS
 on the clock-gate enables of the bank queues and the tracker, whose gates
 clock well ahead of their registers (-90.5 ps at global route), and the hold
@@ -75,6 +76,8 @@ apply.
 - Detailed routing, fill, the GDS and the full sign-off run in both power
   configurations (`make signoff`) have not finished, so `signoff/pending`
   does not exist yet and the IR drop, power, DRC and LVS are not measured.
+  The views, the final checks and the scan simulation have run only on the
+  placed and global-routed databases.
 - Setup after global route is -90.5 ps at SS. The worst endpoints are the
   enables of the clock gates of the bank queues, the tracker entries and the
   snoop inputs: their gates clock 140 to 170 ps ahead of the registers that
