@@ -39,3 +39,18 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, released through dcu_sync"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches at the chain heads of stagger groups 1 to 3, where a chain crosses from one group's clock to the next"
+
+[[allow]]
+what = "constant_output"
+names = ["cp_rsp_data[42]", "cp_rsp_data[43]", "cp_rsp_data[44]", "cp_rsp_data[45]", "cp_rsp_data[46]", "cp_rsp_data[47]", "cp_rsp_data[48]", "cp_rsp_data[49]", "cp_rsp_data[50]", "cp_rsp_data[51]", "cp_rsp_data[52]", "cp_rsp_data[53]", "cp_rsp_data[54]", "cp_rsp_data[55]"]
+reason = "response bits 55:42 are zero in every response, as the command channel format in the interface specification gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["cp_req_data[42]", "cp_req_data[43]", "cp_req_data[44]", "cp_req_data[45]", "cp_req_data[46]", "cp_req_data[47]", "cp_req_data[48]", "cp_req_data[49]", "cp_req_data[50]", "cp_req_data[51]", "cp_req_data[52]", "cp_req_data[53]", "cp_req_data[54]", "cp_req_data[55]"]
+reason = "request bits 55:42 carry nothing in any operation of the command channel format in the interface specification"
