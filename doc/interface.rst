@@ -196,19 +196,21 @@ Normal operation
 Snoops
 ~~~~~~
 
-A snoop accepted in cycle 0 is matched against the windows and the fill
-tracker when it reaches the head of its channel's two-entry input buffer
-(cycle 1 when the buffer was empty). If its line is in the directory with a
-non-empty sharer set, the unit sends one invalidation of the line with the
-sharer set as ``inv_mask`` and removes the line's sharers. Without contention
-``inv_valid`` rises in cycle 7. A snoop of a line that is not in the directory,
+A snoop accepted in cycle 0 is matched against the windows when it reaches
+the head of its channel's two-entry input buffer (cycle 1 when the buffer was
+empty) and moves into the channel's match register. It is compared with the
+fill tracker when it leaves the match register for its bank queue (cycle 2
+without contention). If its line is in the directory with a non-empty sharer
+set, the unit sends one invalidation of the line with the sharer set as
+``inv_mask`` and removes the line's sharers. Without contention ``inv_valid``
+rises in cycle 8. A snoop of a line that is not in the directory,
 or whose sharer set is empty, produces nothing.
 
 Both channels may be accepted in one cycle. The unit sustains one snoop lookup
 per cycle in total and sends one invalidation per cycle while ``inv_ready`` is
 high. Snoops that reach one bank together are looked up one per cycle in
 order, so without other contention the k-th of them (counting from 0) raises
-``inv_valid`` in cycle 7 + k.
+``inv_valid`` in cycle 8 + k.
 
 Fills
 ~~~~~
@@ -240,15 +242,16 @@ write. The unit relies on the clusters to keep a fill in flight when an
 invalidation of its line arrives before the data: the invalidation drops only
 a copy already installed. A fill is poisoned by:
 
-* every in-window snoop of its line that is matched (leaves its input buffer)
-  in a cycle after the fill's handshake cycle, while the fill's entry is busy.
+* every in-window snoop of its line that leaves its match register in a
+  cycle after the fill's handshake cycle, while the fill's entry is busy.
   This includes a snoop accepted in the same cycle as the fill, and a snoop
-  accepted earlier that was still waiting in its input buffer;
+  accepted earlier that was still waiting in its input buffer or match
+  register;
 * every back-invalidation of its line that wins the output while the entry is
   busy.
 
-A snoop matched before or in the fill's handshake cycle does not poison the
-fill. Its lookup runs before the fill's instead, because a bank starts a fill's
+A snoop that leaves its match register before or in the fill's handshake
+cycle does not poison the fill. Its lookup runs before the fill's instead, because a bank starts a fill's
 lookup only after every snoop of the same set that was in its queue when the
 fill reached the bank. The fill's sharer bit is then never cleared by an older
 write.
@@ -397,7 +400,7 @@ Meeting cases
    * - Snoop and fill of one line accepted in one cycle
      - The fill counts first: the snoop poisons it. The cluster gets the poison invalidation after 64 cycles. Whether the snoop also finds the cluster in the directory depends on which lookup the bank runs first, which is free.
    * - Snoop accepted before a fill of its line
-     - If the snoop was still in its input buffer after the fill's handshake cycle, it poisons the fill. Otherwise the bank runs the snoop's lookup before the fill's. Either way no stale copy survives a later fence.
+     - If the snoop was still in its input buffer or match register after the fill's handshake cycle, it poisons the fill. Otherwise the bank runs the snoop's lookup before the fill's. Either way no stale copy survives a later fence.
    * - Two snoops of one line or one set
      - The bank runs them one at a time in order of arrival (channel 0 first within a cycle). The first removes the sharers and sends the invalidation. The second finds none unless a fill in between added one.
    * - Fill of a line already held by other clusters

@@ -42,8 +42,8 @@ Parameters
      - 8 bits per cluster
      - an invalidation that would take a count past 255 waits
    * - Snoop latency
-     - 7 cycles
-     - handshake to ``inv_valid``, without contention; the limit is 8
+     - 8 cycles
+     - handshake to ``inv_valid``, without contention, which is the limit
    * - Stagger groups
      - 4
      - 0.5 ns apart at the typical corner in shift
@@ -68,7 +68,7 @@ delay cells and the reset synchronizer sit behind wrappers.
      - One snoop channel: two-entry input buffer whose head is a fixed register, registered ready.
      - 0
    * - ``dcu_window``
-     - The 16 windows, matching of both buffer heads every cycle, dispatch into the bank queues.
+     - The 16 windows, matching of both buffer heads into the match registers, dispatch from them into the bank queues.
      - 0
    * - ``dcu_tracker``
      - Fills in flight: a circular buffer of ``TRACKER_ENTRIES`` entries, the fill-lookup queue, poison compare of both snoops and of the granted back-invalidation, retirement.
@@ -118,32 +118,49 @@ Snoop pipeline
      - Handshake, the address enters the channel's input buffer.
      - band, south side
    * - 1
-     - Window match of both heads, poison compare with every tracker entry, push into the bank queue.
+     - Window match of both heads, address and hit bit into the channel's match register.
      - band
    * - 2
+     - Poison compare with every tracker entry, push into the bank queue.
+     - band
+   * - 3
      - Bank scheduler, macro address and enable captured at the end of the cycle.
      - band, bank channels
-   * - 3
+   * - 4
      - Macro read, the three 128-bit rows registered beside their macros.
      - bank channels
-   * - 4
+   * - 5
      - Tag compare in the tag channels, zero test of the sharer vectors, victim way.
      - bank channels
-   * - 5
+   * - 6
      - New rows into the write-back buffers, result into the bank's result queue.
      - sharer channel
-   * - 6
+   * - 7
      - Output arbitration, output register loaded.
      - band, north side
-   * - 7
+   * - 8
      - ``inv_valid`` high at the port.
      - north edge
 
-A snoop is compared with the tracker exactly once, in the cycle it leaves its
-input buffer. A snoop that misses every window leaves its buffer without a
-push. A hit leaves only if its bank queue has room, so back-pressure reaches
-the port through the buffer, whose ready is registered and counts the entry
-that may arrive in the cycle it falls.
+The match register holds the window match result for one cycle, so that the
+bank queue slots and the tracker entries, whose clock gates open a little
+before their registers' clock, are enabled from registered state. In run 8
+the unregistered match took about 830 ps at SS to those gate enables, which
+clocked 140 to 170 ps ahead of the head registers.
+The register costs one cycle of latency and no throughput, because it loads
+whenever it is empty or being emptied.
+
+A head moves into its match register when the register is empty or leaves
+in the same cycle, unless the command channel blocks matching for a window
+write. A snoop is compared with the tracker exactly once, in the cycle it
+leaves the match register. A snoop that misses every window leaves it without
+a push. A hit leaves only if its bank queue has room, so back-pressure reaches
+the port through the match register and the input buffer, whose ready is
+registered and counts the entry that may arrive in the cycle it falls.
+
+The bank sections below count cycles as a fill does, whose lookup starts in
+cycle 2 after its handshake. A snoop's lookup starts one cycle later, in
+cycle 3 of the table above.
 
 Directory banks
 ---------------
@@ -168,7 +185,7 @@ The scheduler takes either its snoop-queue head or the fill in its holding
 register, alternating when both can start, and starts a lookup only when the
 bank's four-entry result queue is sure to have room for its result. A fill
 waits until every snoop of its set that was queued when the fill reached the
-bank has started. Those snoops left their input buffers before the fill could
+bank has started. Those snoops left their match registers before the fill could
 be poisoned by them, so without that rule a snoop's lookup could clear the
 sharer bit of a younger fill and the line would be lost from the directory.
 The round-robin victim pointer of each bank resets to way 0.
@@ -199,12 +216,12 @@ invalidation. Since every entry lives 64 cycles, entries retire in the order
 they were taken, and 32 entries give 0.5 fills per cycle. Retiring only after
 the lookup keeps every fill visible to snoops until the directory records it.
 
-A snoop matched in the cycle in which a fill's entry retires does not poison
-it. The fill's lookup is done by then, so the snoop's own lookup finds the
-cluster in the directory and invalidates it.
+A snoop that leaves its match register in the cycle in which a fill's entry
+retires does not poison it. The fill's lookup is done by then, so the snoop's
+own lookup finds the cluster in the directory and invalidates it.
 
-Poison is set by three compare ports: the two snoops leaving their input
-buffers, and the back-invalidation that wins the output in cycle 6. The
+Poison is set by three compare ports: the two snoops leaving their match
+registers, and the back-invalidation that wins the output in cycle 6. The
 back-invalidation's handshake comes later than its compare, so a fill whose
 data could arrive after the back-invalidation is always caught.
 
@@ -231,7 +248,7 @@ Fences
 A fence holds snoop and fill intake from the cycle after its handshake, and
 goes through five phases:
 
-A. Wait until the pipeline is empty: both input buffers, every bank queue,
+A. Wait until the pipeline is empty: both input buffers and match registers, every bank queue,
    scheduler, pipeline and result queue, the fill-lookup queue, every tracker
    lookup, and the output buffer. Intake reopens.
 B. Take the set P of poisoned tracker entries.
@@ -463,11 +480,11 @@ the ports keep their handshake rules.
    * - ``workload``
      - The heap-rewrite burst: a 1,000-cycle window in which every snoop hits, with fills of other lines at the tracker's rate beside it. Prints the snoop, invalidation and fill rates.
    * - ``latency``
-     - Uncontended snoops (cycle 7), back-invalidations (cycle 7), and four snoops to one bank (cycle 7 + k).
+     - Uncontended snoops (cycle 8), back-invalidations (cycle 7), and four snoops to one bank (cycle 8 + k).
    * - ``random`` (two seeds)
      - Random snoops, fills, window writes and fences over a small address pool, with random ``inv_ready``, response and acknowledge timing.
    * - ``directed``
-     - Cases generated by the reference model with exact expected invalidations: R1, R3, R9, the second review's cases, victims, hazards, window writes with older snoops in one or both buffers.
+     - Cases generated by the reference model with exact expected invalidations: R1, R3, R9, the second review's cases, victims, hazards, window writes with older snoops in one or both buffers, and the late poison case with the snoop held in its input buffer and in its match register.
    * - ``overtaking``
      - A fill of a line whose older snoop waits in the bank queue.
    * - ``overflow``

@@ -278,14 +278,14 @@ class Entry:
 
 
 class Lookup:
-    def __init__(self, kind, addr, when, source, channel=0, cluster=0, popped=None, exact=False):
+    def __init__(self, kind, addr, when, source, channel=0, cluster=0, compared=None, exact=False):
         self.kind = kind
         self.addr = addr
         self.when = when
         self.source = source
         self.channel = channel
         self.cluster = cluster
-        self.popped = popped
+        self.compared = compared
         self.exact = exact
         self.output = None
         self.added = False
@@ -298,17 +298,19 @@ def certainly_ordered(first, second):
     """True if the bank certainly runs these two lookups in one known order."""
     if first.kind == "fill" and second.kind == "fill":
         return True
+    # Snoops reach the bank queue in the cycle they leave their match
+    # registers, channel 0 first.
     if first.kind == "snoop" and second.kind == "snoop":
         if first.channel == second.channel:
             return True
-        if first.popped.hi < second.popped.lo or second.popped.hi < first.popped.lo:
+        if first.compared.hi < second.compared.lo or second.compared.hi < first.compared.lo:
             return True
-        return first.exact and second.exact and first.popped.lo == second.popped.lo
-    # A fill accepted after a snoop of its line has left its input buffer
+        return first.exact and second.exact and first.compared.lo == second.compared.lo
+    # A fill accepted after a snoop of its line has left its match register
     # is not poisoned by it, so the bank must look the snoop up first or
     # the cluster's copy would be lost from the directory.
     snoop, fill = (first, second) if first.kind == "snoop" else (second, first)
-    if snoop.addr == fill.addr and snoop.popped.hi < fill.source.lo:
+    if snoop.addr == fill.addr and snoop.compared.hi < fill.source.lo:
         return True
     return not first.when.overlaps(second.when)
 
@@ -414,14 +416,19 @@ class Unit:
 
     def _stimulus(self, event):
         kind, t = event["kind"], event["t"]
+        # A transfer that may wait carries its hold, the latest acceptance
+        # that the expected results assume, so the bench can check it.
         if kind == "snoop":
-            self._record(0x10, t, a=event["channel"], b=1 if event["hold"] else 0, data=event["addr"])
+            self._record(0x10, t, a=event["channel"], b=1 if event["hold"] else 0, extra=event["hold"],
+                         data=event["addr"])
         elif kind == "fill":
             after = event["accept_after"]
             flags = (1 if event["hold"] else 0) | (2 if after is not None else 0)
-            self._record(0x11, t, a=event["cluster"], b=flags, extra=after or 0, data=event["addr"])
+            self._record(0x11, t, a=event["cluster"], b=flags, extra=event["hold"] if after is None else after,
+                         data=event["addr"])
         elif kind == "cp":
-            self._record(0x12, t, a=event["op"], b=1 if event["hold"] else 0, data=event["data"])
+            self._record(0x12, t, a=event["op"], b=1 if event["hold"] else 0, extra=event["hold"],
+                         data=event["data"])
         elif kind == "inv_ready":
             self._record(0x13, t, a=event["level"])
         elif kind == "ack_hold":
@@ -482,14 +489,17 @@ class Unit:
                 accepted = Interval(event["t"], event["t"] + event["hold"])
                 if not in_window(event["addr"], accepted):
                     continue
-                popped = Interval(accepted.lo + 1, accepted.hi + 1 + event["wait"])
+                # Matched on leaving the input buffer (cycle 1), compared with
+                # the tracker on leaving the match register (cycle 2) and
+                # looked up from cycle 3. A wait stretches both stages.
+                compared = Interval(accepted.lo + 2, accepted.hi + 2 + event["wait"])
                 exact = event["hold"] == 0 and event["wait"] == 0
-                lookups.append(Lookup("snoop", event["addr"], popped.shift(1, 1 + LOOKUP_SLACK), accepted,
-                                      channel=event["channel"], popped=popped, exact=exact))
+                lookups.append(Lookup("snoop", event["addr"], compared.shift(1, 1 + LOOKUP_SLACK), accepted,
+                                      channel=event["channel"], compared=compared, exact=exact))
 
         # Directory, one lookup at a time in bank order
         expected = []
-        sources = [(lookup.addr, lookup.popped, lookup.source) for lookup in lookups if lookup.kind == "snoop"]
+        sources = [(lookup.addr, lookup.compared, lookup.source) for lookup in lookups if lookup.kind == "snoop"]
         done = []
         for lookup in sorted(lookups, key=Lookup.key):
             self._lookup(segment, lookup, done, expected, sources)

@@ -201,7 +201,7 @@ def meeting_case(unit):
     unit.run(seg)
 
     # Snoop and fill in one cycle: the fill is poisoned. A snoop that has
-    # left its buffer before a fill does not poison it.
+    # left its match register before a fill does not poison it.
     seg = Segment("meeting")
     seg.fill(0, together, 6)
     seg.snoop(0, 0, together)
@@ -217,9 +217,9 @@ def meeting_case(unit):
 def overtaking_case(unit):
     # In each bank, snoop a line, a second line of its set (held back by
     # the first one's write-back), then a third line, and fill the third
-    # line just after its snoop has left the input buffer. Unless the
-    # snoop was still in its buffer and poisons the fill, the bank must
-    # look the snoop up first and keep the filling cluster as a sharer.
+    # line just after its snoop has left the match register (cycle 2).
+    # Unless the snoop was still waiting and poisons the fill, the bank
+    # must look the snoop up first and keep the filling cluster as a sharer.
     lines = []
     for bank in range(4):
         first = main_line(bank, 0x48, 3)
@@ -239,7 +239,7 @@ def overtaking_case(unit):
         seg.snoop(t, 0, first)
         seg.snoop(t + 1, 0, second)
         seg.snoop(t + 2, 0, third, wait=4)
-        seg.fill(t + 4, third, 5)
+        seg.fill(t + 5, third, 5)
     unit.run(seg)
 
     # A later write of each line must reach the filling cluster, which the
@@ -290,18 +290,20 @@ def stall_lines(bank, first_set, count, cluster):
 
 def buffered_case(unit):
     bank = 2
-    stall, cluster = stall_lines(bank, 0x80, 24, 1)
+    stall, cluster = stall_lines(bank, 0x80, 25, 1)
     waiting = line_of(tag_of(BUFFERED_BASE), 0x05, bank)
     later = line_of(tag_of(BUFFERED_BASE), 0x06, bank)
     seg = Segment("buffered lines")
     fill_all(seg, [(addr, cluster) for addr in stall] + [(waiting, 3), (later, 4)])
     unit.run(seg)
 
-    # With the output stalled, a snoop waits in its buffer across a window write
+    # With the output stalled, a snoop waits in its input buffer across a
+    # window write. The last stall line holds channel 1's match register.
     seg = Segment("window buffered", output_slack=120)
     seg.inv_ready(0, 0)
-    for n, addr in enumerate(stall):
+    for n, addr in enumerate(stall[:-1]):
         seg.snoop(2 + n, 0, addr, hold=150, wait=150)
+    seg.snoop(29, 1, stall[-1], wait=150)
     seg.snoop(30, 1, waiting, wait=120)
     seg.write(32, REG_WIN_ENABLE, enable_mask(WINDOWS) & ~(1 << 6), hold=0)
     seg.snoop(34, 1, later, hold=150, wait=150)
@@ -317,10 +319,12 @@ def buffered_case(unit):
 def uneven_window_case(unit):
     # A window write while older snoops wait in one input buffer and not the
     # other (two and none), then in both (one and two). Bank 2 is backed up
-    # behind a stalled output, so its snoops wait in the buffers.
+    # behind a stalled output, so its snoops wait in the buffers. Eleven
+    # hits fill the bank queue, result queue and output stage, and the
+    # twelfth holds its channel's match register.
     bank = 2
-    first_stall = [main_line(bank, 0x80 + n, 9) for n in range(11)]
-    second_stall = [main_line(bank, 0x8B + n, 9) for n in range(12)]
+    first_stall = [main_line(bank, 0x80 + n, 9) for n in range(12)]
+    second_stall = [main_line(bank, 0x8C + n, 9) for n in range(13)]
     older = [line_of(tag_of(SWITCHED_BASE) + 1, 0x21 + n, bank) for n in range(3)]
     newer = [line_of(tag_of(SWITCHED_BASE) + 1, 0x31 + n, n % 2) for n in range(4)]
     seg = Segment("uneven lines")
@@ -336,8 +340,8 @@ def uneven_window_case(unit):
     seg.inv_ready(0, 0)
     for n, addr in enumerate(first_stall):
         seg.snoop(2 + n, 0, addr, hold=150, wait=150)
-    seg.snoop(13, 0, older[0], hold=24, wait=150)
-    seg.snoop(14, 0, older[1], hold=24, wait=150)
+    seg.snoop(14, 0, older[0], hold=24, wait=150)
+    seg.snoop(15, 0, older[1], hold=24, wait=150)
     seg.write(50, REG_WIN_ENABLE, enabled & ~(1 << 5), hold=0)
     seg.snoop(51, 1, newer[0], wait=150)
     seg.snoop(52, 0, newer[1], hold=150, wait=150)
@@ -345,13 +349,16 @@ def uneven_window_case(unit):
     unit.run(seg)
 
     # Enable it again with one older snoop waiting on channel 0 and two on
-    # channel 1, the second of those in window 5 and so still unmatched
+    # channel 1, the second of those in window 5 and so still unmatched.
+    # Both snoops on channel 0 miss in the directory, and the first of them
+    # only holds the match register.
     seg = Segment("window uneven back", output_slack=150)
     seg.inv_ready(0, 0)
-    for n, addr in enumerate(second_stall[:11]):
+    for n, addr in enumerate(second_stall[:12]):
         seg.snoop(2 + n, 1, addr, hold=150, wait=150)
-    seg.snoop(13, 1, second_stall[11], hold=24, wait=150)
-    seg.snoop(14, 1, older[2], hold=24, wait=150)
+    seg.snoop(14, 1, second_stall[12], hold=24, wait=150)
+    seg.snoop(15, 1, older[2], hold=24, wait=150)
+    seg.snoop(29, 0, first_stall[1], wait=150)
     seg.snoop(30, 0, first_stall[0], wait=150)
     seg.write(50, REG_WIN_ENABLE, enabled, hold=0)
     seg.snoop(51, 0, newer[2], wait=150)
@@ -364,18 +371,34 @@ def uneven_window_case(unit):
 def late_poison_case(unit):
     bank = 2
     stall, cluster = stall_lines(bank, 0xA0, 30, 1)
+    more_stall = [main_line(bank, 0xA0 + n, 2) for n in range(31)]
     line = main_line(bank, 0xC0, 1)
+    buffered_line = main_line(bank, 0xC1, 1)
     seg = Segment("late poison lines")
-    fill_all(seg, [(addr, cluster) for addr in stall] + [(line, 9)])
+    fill_all(seg, [(addr, cluster) for addr in stall + more_stall] + [(line, 9), (buffered_line, 9)])
     unit.run(seg)
 
-    # Fill at 60, snoop waits behind a stalled output from 100, fence at 101
+    # Fill at 60, snoop waits behind a stalled output from 100, fence at 101.
+    # The snoop waits in channel 1's match register.
     seg = Segment("late poison", output_slack=80)
     seg.fill(60, line, 5)
     seg.inv_ready(70, 0)
     for n, addr in enumerate(stall):
         seg.snoop(72 + n, 0, addr, hold=150, wait=150)
     seg.snoop(100, 1, line, wait=20)
+    seg.fence(101, hold=0)
+    seg.inv_ready(106, 1)
+    unit.run(seg)
+
+    # The same with one more stall line ahead on channel 1, so that the
+    # snoop waits in the input buffer
+    seg = Segment("late poison buffer", output_slack=80)
+    seg.fill(60, buffered_line, 5)
+    seg.inv_ready(70, 0)
+    for n, addr in enumerate(more_stall[:-1]):
+        seg.snoop(72 + n, 0, addr, hold=150, wait=150)
+    seg.snoop(99, 1, more_stall[-1], wait=150)
+    seg.snoop(100, 1, buffered_line, wait=20)
     seg.fence(101, hold=0)
     seg.inv_ready(106, 1)
     unit.run(seg)

@@ -137,14 +137,16 @@ module dcu
     .count      (head_count[1])
   );
 
-  // Window match and dispatch to the bank queues
+  // Window match, match registers and dispatch to the bank queues
   logic window_write;
   logic [7:0] window_write_reg;
   logic [ADDR_BITS-1:0] window_write_data;
   logic [7:0] window_read_reg;
   logic [63:0] window_read_data;
   logic [1:0] dispatch_block;
-  logic [1:0] snoop_hit;
+  logic [1:0] match_valid;
+  line_addr_t match_addr [2];
+  logic [1:0] match_push;
   logic [BANKS-1:0] queue_push0;
   logic [BANKS-1:0] queue_push1;
   logic [2:0] queue_free [BANKS];
@@ -162,9 +164,11 @@ module dcu
     .head_valid       (head_valid),
     .head_addr        (head_addr),
     .dispatch_block   (dispatch_block),
-    .queue_free       (queue_free),
     .head_pop         (head_pop),
-    .snoop_hit        (snoop_hit),
+    .match_valid      (match_valid),
+    .match_addr       (match_addr),
+    .match_push       (match_push),
+    .queue_free       (queue_free),
     .queue_push0      (queue_push0),
     .queue_push1      (queue_push1)
   );
@@ -197,8 +201,8 @@ module dcu
     .fill_ready        (fill_ready),
     .fill_addr         (fill_addr),
     .fill_cluster      (fill_cluster),
-    .snoop_valid       (head_pop & snoop_hit),
-    .snoop_addr        (head_addr),
+    .snoop_valid       (match_push),
+    .snoop_addr        (match_addr),
     .back_valid        (back_compare_valid),
     .back_addr         (back_compare_addr),
     .lookup_valid      (lookup_valid),
@@ -235,9 +239,9 @@ module dcu
       .scan_en          (scan_en),
       .test_mode        (test_mode),
       .push0            (queue_push0[b]),
-      .push0_addr       (head_addr[0]),
+      .push0_addr       (match_addr[0]),
       .push1            (queue_push1[b]),
-      .push1_addr       (head_addr[1]),
+      .push1_addr       (match_addr[1]),
       .queue_free       (queue_free[b]),
       .fill_valid       (lookup_valid),
       .fill_addr        (lookup_addr),
@@ -317,7 +321,7 @@ module dcu
   logic fence_start;
   logic fence_done;
   logic pipeline_busy;
-  assign pipeline_busy = (|head_valid) | tracker_busy | (|bank_busy) | output_busy;
+  assign pipeline_busy = (|head_valid) | (|match_valid) | tracker_busy | (|bank_busy) | output_busy;
 
   dcu_fence u_fence (
     .clk                 (clk_front),

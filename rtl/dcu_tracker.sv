@@ -1,9 +1,10 @@
 // Fill tracker: a circular buffer of fills in flight, allocated at the tail
 // by the fill port handshake and retired in order from the head. Every valid
-// entry is compared with each popped snoop that hit a window and with each
-// granted back-invalidation, and a match poisons it. The head retires once it
-// is mature (64 cycles after acceptance) and its directory lookup is done,
-// and a poisoned head retires only when its own invalidation is granted.
+// entry is compared with each snoop that leaves its match register with a
+// window hit and with each granted back-invalidation, and a match poisons it.
+// The head retires once it is mature (64 cycles after acceptance) and its
+// directory lookup is done, and a poisoned head retires only when its own
+// invalidation is granted.
 module dcu_tracker
   import dcu_pkg::*;
 (

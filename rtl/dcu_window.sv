@@ -1,10 +1,10 @@
-// Heap windows and the dispatch of both snoop FIFO heads into the bank queues.
-// Each head is range-matched against the 16 windows every cycle. A head that
-// misses every window is popped and dropped, and a head that hits is popped
-// only when its bank queue has room, channel 0 taking a slot first. The
-// window compare feeds the pop and push decisions in the same cycle, so all
-// the queue room terms are formed from registered inputs beforehand and the
-// two hit bits enter last.
+// Heap windows and the match registers between the snoop FIFO heads and the
+// bank queues. A head moves into its channel's match register when the
+// register is empty or being emptied, and the OR of its 16 window compares is
+// stored with the address. A miss leaves the register without a push, and a
+// hit leaves once its bank queue has room, channel 0 taking a slot first. We
+// only store the compare result, because the moves and the pushes drive
+// clock-gate enables and must come from registered state.
 module dcu_window
   import dcu_pkg::*;
 (
@@ -24,11 +24,15 @@ module dcu_window
   input  logic [1:0]           head_valid,
   input  line_addr_t           head_addr [2],
   input  logic [1:0]           dispatch_block,
+  output logic [1:0]           head_pop,
+
+  // Match registers
+  output logic [1:0]           match_valid,
+  output line_addr_t           match_addr [2],
+  output logic [1:0]           match_push,
 
   // Bank queues
   input  logic [2:0]           queue_free [BANKS],
-  output logic [1:0]           head_pop,
-  output logic [1:0]           snoop_hit,
   output logic [BANKS-1:0]     queue_push0,
   output logic [BANKS-1:0]     queue_push1
 );
@@ -114,25 +118,62 @@ module dcu_window
     end
   end
 
-  // Range match
+  // Range match of the heads
   logic [WINDOWS-1:0] window_hit [2];
+  logic [1:0] head_hit;
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_match
     for (genvar n = 0; n < WINDOWS; n++) begin : g_compare
       assign window_hit[ch][n] = enable[n] & (head_addr[ch] >= base[n]) & (head_addr[ch] <= limit[n]);
     end
-    assign snoop_hit[ch] = |window_hit[ch];
+    assign head_hit[ch] = |window_hit[ch];
   end
 
-  // Queue room from registered state
+  // Match registers
+  // The hit bit shares the address clock gate. Both are unknown while the
+  // valid bit is low and are never read then.
+  logic [1:0] match_hit;
+  logic [1:0] match_leave;
+
+  assign head_pop = head_valid & ~dispatch_block & (~match_valid | match_leave);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 2'b00;
+    end else begin
+      match_valid <= head_pop | (match_valid & ~match_leave);
+    end
+  end
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_hold
+    logic match_clk;
+    line_addr_t address;
+    logic hit;
+
+    dcu_icg u_match_icg (
+      .clk    (clk),
+      .enable (head_pop[ch]),
+      .scan_en(scan_en),
+      .gclk   (match_clk)
+    );
+
+    always_ff @(posedge match_clk) begin
+      address <= head_addr[ch];
+      hit <= head_hit[ch];
+    end
+
+    assign match_addr[ch] = address;
+    assign match_hit[ch] = hit;
+  end
+
+  // Queue room
   logic [1:0] bank [2];
   logic [BANKS-1:0] bank_select [2];
   logic [BANKS-1:0] has_one;
   logic [BANKS-1:0] has_two;
-  logic [1:0] go;
 
-  assign bank[0] = bank_of(head_addr[0]);
-  assign bank[1] = bank_of(head_addr[1]);
+  assign bank[0] = bank_of(match_addr[0]);
+  assign bank[1] = bank_of(match_addr[1]);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     assign has_one[b] = queue_free[b] != 3'd0;
@@ -141,40 +182,31 @@ module dcu_window
     assign bank_select[1][b] = bank[1] == 2'(b);
   end
 
-  assign go = head_valid & ~dispatch_block;
-
+  // Leave and push
   // Channel 0 can push when its bank has a free slot. Channel 1 needs two
   // free slots when channel 0 pushes into the same bank in this cycle.
-  logic [BANKS-1:0] push0_ready;
-  logic [BANKS-1:0] push1_ready_alone;
-  logic [BANKS-1:0] push1_ready_shared;
   logic room0;
   logic room1_alone;
   logic room1_shared;
   logic shared_bank;
 
-  assign push0_ready = {BANKS{go[0]}} & bank_select[0] & has_one;
-  assign push1_ready_alone = {BANKS{go[1]}} & bank_select[1] & has_one;
-  assign push1_ready_shared = {BANKS{go[1]}} & bank_select[1] & has_two;
   assign room0 = |(bank_select[0] & has_one);
   assign room1_alone = |(bank_select[1] & has_one);
   assign room1_shared = |(bank_select[1] & has_two);
-  assign shared_bank = go[0] & room0 & (bank[0] == bank[1]);
 
-  // Pop and push, hit bits last
-  logic push0_taken;
+  assign match_push[0] = match_valid[0] & match_hit[0] & room0;
+  assign shared_bank = match_push[0] & (bank[0] == bank[1]);
+  assign match_push[1] = match_valid[1] & match_hit[1] & (shared_bank ? room1_shared : room1_alone);
+  assign match_leave = match_push | (match_valid & ~match_hit);
 
-  assign push0_taken = shared_bank & snoop_hit[0];
-
-  assign head_pop[0] = go[0] & (~snoop_hit[0] | room0);
-  assign head_pop[1] = go[1] & (~snoop_hit[1] | (push0_taken ? room1_shared : room1_alone));
-
-  assign queue_push0 = push0_ready & {BANKS{snoop_hit[0]}};
-  assign queue_push1 = {BANKS{snoop_hit[1]}} & (push0_taken ? push1_ready_shared : push1_ready_alone);
+  assign queue_push0 = {BANKS{match_push[0]}} & bank_select[0];
+  assign queue_push1 = {BANKS{match_push[1]}} & bank_select[1];
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) (queue_push0 == '0) || head_pop[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) (queue_push1 == '0) || head_pop[1]);
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_push0 == '0) || (match_leave[0] && match_hit[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_push1 == '0) || (match_leave[1] && match_hit[1]));
   assert property (@(posedge clk) disable iff (!rst_n) (head_pop & dispatch_block) == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) (head_pop & match_valid & ~match_leave) == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) !write || (head_pop == 2'b00));
 
 endmodule

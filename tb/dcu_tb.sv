@@ -8,6 +8,8 @@ module dcu_tb;
   localparam int STREAMS = 13;
   localparam int POISON_STREAM = 12;
   localparam int FILL_WINDOW = 64;
+  localparam int SNOOP_LATENCY = 8;
+  localparam int BACK_INV_LATENCY = 7;
   localparam int SWEEP_CYCLES = 256;
   localparam int OUTSTANDING_MAX = 255;
   localparam int CASE_WORDS = 4096;
@@ -187,13 +189,14 @@ module dcu_tb;
     logic [63:0] data;
     int due;
     int accept_at;
-    logic [1:0] mode;       // 0 any cycle, 1 exactly at due, 2 exactly at accept_at
+    logic [1:0] mode;       // 0 any cycle, 1 exactly at due, 2 exactly at accept_at, 3 by accept_at
     logic check;            // compare the command response
   } item_t;
 
   localparam logic [1:0] ANY_CYCLE = 2'd0;
   localparam logic [1:0] AT_DUE = 2'd1;
   localparam logic [1:0] AT_CYCLE = 2'd2;
+  localparam logic [1:0] BY_CYCLE = 2'd3;
 
   // Every queue is a variable of its own, because an array of queues
   // indexed by a variable loses entries in Verilator 5.046.
@@ -590,7 +593,8 @@ module dcu_tb;
     recent_fills.push_back(fill);
 
     // A snoop of this line accepted shortly before may still be in its
-    // buffer, and its lookup may run after this fill's.
+    // input buffer or match register, and its lookup may run after this
+    // fill's.
     foreach (recent_snoops[i]) begin
       if (recent_snoops[i].addr != addr || now - recent_snoops[i].accepted >= 16)
         continue;
@@ -655,6 +659,8 @@ module dcu_tb;
       fail($sformatf("%s %h accepted in cycle %0d, expected in cycle %0d", what, item.addr, now, item.due));
     if (item.mode == AT_CYCLE && now != item.accept_at)
       fail($sformatf("%s %h accepted in cycle %0d, expected in cycle %0d", what, item.addr, now, item.accept_at));
+    if (item.mode == BY_CYCLE && now > item.accept_at)
+      fail($sformatf("%s %h accepted in cycle %0d, expected by cycle %0d", what, item.addr, now, item.accept_at));
   endfunction
 
   function automatic void trace(line_t addr, string text);
@@ -758,8 +764,9 @@ module dcu_tb;
       latency_count++;
       if (now - snoop_cycle[addr] > latency_worst)
         latency_worst = now - snoop_cycle[addr];
-      if (now - snoop_cycle[addr] != 7)
-        fail($sformatf("uncontended snoop of %h: inv_valid in cycle %0d, expected cycle 7", addr, now - snoop_cycle[addr]));
+      if (now - snoop_cycle[addr] != SNOOP_LATENCY)
+        fail($sformatf("uncontended snoop of %h: inv_valid in cycle %0d, expected cycle %0d", addr,
+                       now - snoop_cycle[addr], SNOOP_LATENCY));
       snoop_cycle.delete(addr);
     end
 
@@ -1116,6 +1123,8 @@ module dcu_tb;
         item = snoop_head(ch);
         if (item.mode == AT_DUE && item.due <= now)
           fail($sformatf("snoop %h not accepted in cycle %0d", item.addr, item.due));
+        if (item.mode == BY_CYCLE && item.accept_at <= now)
+          fail($sformatf("snoop %h on channel %0d not accepted by cycle %0d", item.addr, ch, item.accept_at));
         if (now - item.due > LIVENESS_CYCLES)
           fail($sformatf("snoop %h waits more than %0d cycles", item.addr, LIVENESS_CYCLES));
       end
@@ -1124,12 +1133,16 @@ module dcu_tb;
         fail($sformatf("fill %h not accepted in cycle %0d", fill_queue[0].addr, fill_queue[0].due));
       if (fill_queue[0].mode == AT_CYCLE && fill_queue[0].accept_at <= now)
         fail($sformatf("fill %h not accepted in cycle %0d", fill_queue[0].addr, fill_queue[0].accept_at));
+      if (fill_queue[0].mode == BY_CYCLE && fill_queue[0].accept_at <= now)
+        fail($sformatf("fill %h not accepted by cycle %0d", fill_queue[0].addr, fill_queue[0].accept_at));
       if (now - fill_queue[0].due > LIVENESS_CYCLES)
         fail($sformatf("fill %h waits more than %0d cycles", fill_queue[0].addr, LIVENESS_CYCLES));
     end
     if (cp_queue.size() > 0) begin
       if (cp_queue[0].mode == AT_DUE && cp_queue[0].due <= now)
         fail($sformatf("command op %0d not accepted in cycle %0d", cp_queue[0].op, cp_queue[0].due));
+      if (cp_queue[0].mode == BY_CYCLE && cp_queue[0].accept_at <= now)
+        fail($sformatf("command op %0d not accepted by cycle %0d", cp_queue[0].op, cp_queue[0].accept_at));
       if (now - cp_queue[0].due > LIVENESS_CYCLES)
         fail("command waits too long for cp_req_ready");
     end
@@ -1351,7 +1364,10 @@ module dcu_tb;
         break;
       if (due < now)
         bench_error("case record dispatched late");
-      item = make_item(word[41:0], word[123:120], 0, word[112] ? ANY_CYCLE : AT_DUE);
+      // A transfer that may wait carries the latest cycle that the model
+      // assumed for its acceptance.
+      item = make_item(word[41:0], word[123:120], 0, word[112] ? BY_CYCLE : AT_DUE);
+      item.accept_at = now + int'(word[79:64]);
       case (kind)
         8'h10:
           push_snoop(int'(word[120]), item);
@@ -1570,10 +1586,11 @@ module dcu_tb;
       fail($sformatf("%0d invalidations with a known cycle never came", exact_cycle.num()));
   endtask
 
-  // A fill's lookup enters its bank in cycle 1 like a snoop's, so an
-  // uncontended fill into a full set sends its back-invalidation in cycle 7.
-  // Each bank's victim pointer is still at way 0, which holds the first
-  // line filled.
+  // A fill's lookup enters its bank in cycle 1, one cycle ahead of a
+  // snoop's, which passes the match register first. An uncontended fill
+  // into a full set therefore sends its back-invalidation in cycle 7. Each
+  // bank's victim pointer is still at way 0, which holds the first line
+  // filled.
   task automatic latency_evictions();
     line_t victim;
     line_t filled;
@@ -1589,16 +1606,16 @@ module dcu_tb;
       due = now + 2;
       offer_fill(filled, 4'd9, 2, AT_DUE);
       add_expectation(3 * b + 2, victim, 16'h0001, '0, 1'b0, 1'b0, 0);
-      exact_cycle[victim] = due + 7;
+      exact_cycle[victim] = due + BACK_INV_LATENCY;
       run_cycles(20);
     end
     wait_quiet();
-    $display("latency: 4 fills into full sets, each back-invalidation in cycle 7");
+    $display("latency: 4 fills into full sets, each back-invalidation in cycle %0d", BACK_INV_LATENCY);
   endtask
 
   // Four snoops to one bank, as two pairs in consecutive cycles, start their
   // lookups in four consecutive cycles when no write-back or set is in the
-  // way, so the k-th in bank order sends its invalidation in cycle 7 + k.
+  // way, so the k-th in bank order sends its invalidation in cycle 8 + k.
   // Every mix of held and empty lines is tried in every bank.
   function automatic line_t group_line(int bank, int mix, int k);
     return line_of(BASE[41:10] + 32'd40, 8'(8'h40 + 4 * mix + k), 2'(bank));
@@ -1623,15 +1640,15 @@ module dcu_tb;
         for (int k = 0; k < 4; k++) begin
           offer_snoop(k % 2, group_line(b, mix, k), 1 + k / 2, AT_DUE);
           if (mix[k]) begin
-            exact_cycle[group_line(b, mix, k)] = first + 7 + k;
+            exact_cycle[group_line(b, mix, k)] = first + SNOOP_LATENCY + k;
             hits++;
           end
         end
         run_cycles(20);
       end
     wait_quiet();
-    $display("latency: %0d groups of four snoops to one bank, %0d invalidations each in cycle 7 + its place", 4 * 15,
-             hits);
+    $display("latency: %0d groups of four snoops to one bank, %0d invalidations each in cycle %0d + its place",
+             4 * 15, hits, SNOOP_LATENCY);
   endtask
 
   // Random traffic on a small pool of lines, with evicting sets
