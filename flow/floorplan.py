@@ -67,8 +67,10 @@ def estimate_taps(core_width, core_height, channel, halo):
     band_rows = band_height / ROW_HEIGHT
     macro_rows = MACRO_ROWS * MACRO_HEIGHT / ROW_HEIGHT
     segment = channel - 2 * halo
-    band_taps = band_rows * (2 + core_width / TAP_DISTANCE)
-    channel_taps = macro_rows * CHANNELS * (2 + segment / TAP_DISTANCE)
+    # tapcell staggers the taps of neighbouring rows, so each row has one
+    # every two distances (run 8: 4,733 taps and end caps placed)
+    band_taps = band_rows * (2 + core_width / (2 * TAP_DISTANCE))
+    channel_taps = macro_rows * CHANNELS * (2 + segment / (2 * TAP_DISTANCE))
     return (band_taps + channel_taps) * TAP_AREA
 
 
@@ -78,9 +80,10 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--utilization", type=float, default=0.56)
-    # The first clock tree (run 7) grew the placed scan netlist by 6% before
-    # hold repair had finished; we allow 10% for repair and routing.
-    parser.add_argument("--growth", type=float, default=1.10,
+    # Run 8 grew the scan netlist from 8,392.2 to 9,703.7 um2 of cells, taps
+    # aside, by global route (15.6%), with 5,885 hold buffers and setup repair
+    # on the gate enables.
+    parser.add_argument("--growth", type=float, default=1.16,
                         help="cell area growth from the scan netlist to the final database")
     parser.add_argument("--ratio", type=float, default=1.5, help="core height over width")
     parser.add_argument("--min-channel", type=float, default=14.04)
@@ -121,6 +124,9 @@ def main():
     # The core area follows from the utilization. The width is six macros,
     # three channels and two margins, and the channels are widened from their
     # minimum until the core has the wanted ratio; the height then follows.
+    # The height comes in steps of 2.16 um (about 1.8% of utilization), so the
+    # channels are then narrowed to the smallest width that keeps the
+    # utilization at or under the target.
     macros = MACRO_ROWS * MACROS_PER_ROW * MACRO_WIDTH * MACRO_HEIGHT
     macro_row = MACROS_PER_ROW * MACRO_WIDTH
     channel = args.min_channel
@@ -133,6 +139,13 @@ def main():
         row_width = macro_row + CHANNELS * channel
         core_width = snap_up(row_width + 2 * args.edge, SITE_WIDTH)
         core_height = snap_up((free + macros) / core_width, HEIGHT_STEP)
+        taps = estimate_taps(core_width, core_height, channel, args.halo)
+    for _ in range(4):
+        free = (final_area + taps) / args.utilization
+        channel = max(args.min_channel,
+                      snap_up(((free + macros) / core_height - macro_row - 2 * args.edge) / CHANNELS, SITE_WIDTH))
+        row_width = macro_row + CHANNELS * channel
+        core_width = snap_up(row_width + 2 * args.edge, SITE_WIDTH)
         taps = estimate_taps(core_width, core_height, channel, args.halo)
     edge = (core_width - row_width) / 2
     core_area = core_width * core_height
@@ -151,7 +164,7 @@ def main():
         f"# Final cell area, at {args.growth:.2f} times the scan netlist: {final_area:.1f} um2",
         f"# Taps and end caps, estimated by row segment: {taps:.1f} um2",
         f"# Macros: {MACRO_ROWS * MACROS_PER_ROW} x {MACRO_WIDTH} x {MACRO_HEIGHT} = {macros:.1f} um2",
-        f"# Channels widened from {args.min_channel} um for a {args.ratio}:1 core: {channel:.3f} um",
+        f"# Channels from {args.min_channel} um, set for a {args.ratio}:1 core and then the utilization: {channel:.3f} um",
         f"# Core width: 6 x {MACRO_WIDTH} + 3 x {channel:.3f} channels + 2 x {edge:.3f} = {core_width:.3f} um",
         f"# Core height: (cells / {args.utilization:.2f} + macros) / width, rounded up to {HEIGHT_STEP} um"
         f" = {core_height:.3f} um",

@@ -1,4 +1,4 @@
-# SRAM clock taps, then setup and hold repair against the built tree
+# Clock taps for the SRAMs and the scan retiming flops, then setup and hold repair
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -17,28 +17,28 @@ proc arrival_min {pin_name} {
   return [expr {$arrival * 1e-12}]
 }
 
-# SRAM clock taps
-# Each macro gets a clock buffer of its own beside its clock pin, fed from a
-# buffer output of its old group tree, so that the pin is ahead of the
-# registers that drive its inputs at FF by the macro's 55 ps hold with its
-# derate, and 10 ps for the error of the estimate below. The buffer keeps the macro's pin and the long wire off
-# the tree's nets: hung on them directly (run 8 trial), the macros slowed
+# Clock taps
+# Each SRAM and each scan retiming flop gets a clock buffer of its own beside
+# its clock pin, fed from a buffer output of its old group tree, so that the
+# pin is ahead of the registers that drive its inputs at FF by the given
+# advance. For a macro that is its 55 ps hold with its derate and 10 ps for
+# the error of the estimate below. The buffer keeps the pin and the long wire
+# off the tree's nets: hung on them directly (run 8 trial), the macros slowed
 # their group roots and setup lost 80 ps. The tap is the latest whose
 # estimate (tap arrival, 20 ps of buffer and 0.3 ps/um of wire at FF) meets
 # the bound; the group roots themselves are left out for the same reason.
-set advance 70e-12
-set buffer_delay 20e-12
-set wire_delay 0.3e-12
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_taps {}
-dict for {name root} $::sram_clock_nets {
+set ::tap_buffer_delay 20e-12
+set ::tap_wire_delay 0.3e-12
+
+proc hang_on_tap {name pin_name root advance prefix index} {
+  set block [ord::get_db_block]
   set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
+  set pin [$inst findITerm $pin_name]
   set times {}
   set seen {}
   set pending {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne $pin_name} {
       lappend pending [list [$iterm getNet] 0]
     }
   }
@@ -83,7 +83,7 @@ dict for {name root} $::sram_clock_nets {
   set earliest ""
   set pending {}
   foreach driver [[$block findNet $root] getITerms] {
-    if {[$driver isInputSignal]} {
+    if {[$driver isInputSignal] && [string match BUFx* [[[$driver getInst] getMaster] getName]]} {
       foreach output [[$driver getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -94,7 +94,7 @@ dict for {name root} $::sram_clock_nets {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    if {[string match sram_clock_* [$net getName]]} {
+    if {[string match sram_clock_* [$net getName]] || [string match retime_clock_* [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -105,7 +105,7 @@ dict for {name root} $::sram_clock_nets {
         if {$time eq ""} {
           continue
         }
-        set estimate [expr {$time + $buffer_delay + $distance * $wire_delay}]
+        set estimate [expr {$time + $::tap_buffer_delay + $distance * $::tap_wire_delay}]
         if {$estimate <= $bound && ($best eq "" || $estimate > [lindex $best 2])} {
           set best [list $net $time $estimate $distance]
         }
@@ -130,23 +130,37 @@ dict for {name root} $::sram_clock_nets {
   }
 
   lassign $best net time estimate distance
-  set index [dict size $sram_taps]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  set buffered [odb::dbNet_create $block "sram_clock_$index"]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
+  set buffered [odb::dbNet_create $block "${prefix}_$index"]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   $pin connect $buffered
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  dict set sram_taps $name [list [$net getName] $time $mean [llength $times] $distance]
+  return [list $pin_name [$net getName] $time $mean [llength $times] $distance]
+}
+
+set taps {}
+dict for {name root} $::sram_clock_nets {
+  dict set taps $name [hang_on_tap $name clk $root 70e-12 sram_clock [dict size $taps]]
+}
+
+# A retiming flop captures the tail of a chain on the undelayed clock. Its
+# tap is 30 ps ahead of that tail flop, for the flop's hold time and the
+# hold uncertainty, so that hold repair starts from a small miss at most.
+set index 0
+dict for {name root} $::retime_clock_nets {
+  dict set taps $name [hang_on_tap $name CLK $root 30e-12 retime_clock $index]
+  incr index
 }
 detailed_placement
 estimate_parasitics -placement
-dict for {name tap} $sram_taps {
-  lassign $tap net time mean count distance
-  set at_pin [arrival_min [[[$block findInst $name] findITerm clk] getName]]
-  puts [format "SRAM tap %s: %s, %.1f ps at the tap, %.1f ps at the pin at FF, %.1f ps ahead of its %d input registers, %.1f um away" \
+dict for {name tap} $taps {
+  lassign $tap pin_name net time mean count distance
+  set at_pin [arrival_min [[[$block findInst $name] findITerm $pin_name] getName]]
+  puts [format "Clock tap %s: %s, %.1f ps at the tap, %.1f ps at the pin at FF, %.1f ps ahead of its %d input registers, %.1f um away" \
     $name $net [expr {$time * 1e12}] [expr {$at_pin * 1e12}] [expr {($mean - $at_pin) * 1e12}] $count $distance]
 }
 estimate_parasitics -placement

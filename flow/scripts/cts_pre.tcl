@@ -29,3 +29,22 @@ if {[dict size $::sram_clock_nets] != 12} {
   utl::error FLW 920 "Found [dict size $::sram_clock_nets] SRAM clock pins, expected 12."
 }
 puts "Took [dict size $::sram_clock_nets] SRAM clock pins off the group nets."
+
+# Retiming flops off the undelayed net
+# They sit at the chain tails all over the core, so the tree builder gave
+# them long leaves of the group 0 tree (111 ps slew, 67 ps behind the group 3
+# flop that drives one of them in run 8), and hold repair could not close
+# them. They get taps of their own below, like the SRAMs.
+set ::retime_clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_retime_* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  dict set ::retime_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+if {[dict size $::retime_clock_nets] != 12} {
+  utl::error FLW 921 "Found [dict size $::retime_clock_nets] scan retiming flops, expected 12."
+}
+puts "Took [dict size $::retime_clock_nets] retiming flop clock pins off the undelayed net."
