@@ -8,14 +8,16 @@ time. The pipeline model follows one directory bank cycle by cycle, with its
 queues, macros, write-back buffers, tracker, output stage, acknowledge counts
 and fence phases, and with only the stalls that the specification states.
 Both are checked with rumur by ``make model`` (``model/murphi/run.sh``),
-outside CI. A run takes about ten minutes on four threads, most of it spent
-compiling the generated checkers.
+outside CI. A run takes about 20 minutes on two threads, most of it spent
+compiling the generated checkers and checking the pipeline model.
+``MODEL_THREADS`` sets the thread count (four by default) and ``MODEL_WORK``
+the folder for the generated files.
 
 The models stop at the smallest size at which requests collide. Each keeps
 the fixes of the design review as constants, and ``run.sh`` switches every
 fix off once in a copy of the model and requires the checker to fail with the
 expected property, so each fix is seen to matter and each check is seen to
-fail.
+fail. One copy does not fail at present (see Review cases).
 
 Properties
 ----------
@@ -110,14 +112,27 @@ Pipeline model
 
 The pipeline model (``model/murphi/dcu_pipeline.m``) fires one rule per
 ``core_clk`` cycle, or two when a request arrives (the first latches it). It
-holds the snoop input FIFO with its registered ready, the bank queue, the
-scheduler with the set hazard, the forced write-back and the result-slot rule,
-two tag macros of one way each and the sharer macro with their arrays and
-one-row write-back buffers, the round-robin victim pointer, the result queue,
-the tracker with poison and retirement, the output arbiter, buffer and
-register with ``inv_ready`` as load enable, the outstanding counts with the
-registered ``inv_ack``, and the fence phases A to E. The macros are read at
-the end of cycle 2 and their rows compared as they leave cycle 3.
+holds the snoop input FIFO with its registered ready, the match register, the
+bank queue, the scheduler with the set hazard, the forced write-back and the
+result-slot rule, two tag macros of one way each and the sharer macro with
+their arrays and one-row write-back buffers, the round-robin victim pointer,
+the result queue, the tracker with poison and retirement, the output arbiter,
+buffer and register with ``inv_ready`` as load enable, the outstanding counts
+with the registered ``inv_ack``, and the fence phases A to E.
+
+The bank stages are numbered as a fill counts them, with the macros read at
+the end of cycle 2 and their rows compared as they leave cycle 3. A snoop
+enters the FIFO at its handshake and moves into the match register in the
+next cycle if the register is empty or being emptied. It leaves the register
+for the bank queue, with its tracker compare, only when the queue has room, so
+it reaches the scheduler three cycles after its handshake at the earliest.
+Phase A waits for the match register.
+
+The match register was added to the model with the specification change that
+introduced it. It raised the state count from 4,131,193 to 6,917,890. We now
+also clear the stale marks of the clusters' copies once the last fence has
+responded, because no check reads them after that, which brings the count to
+6,695,680.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +145,8 @@ the end of cycle 2 and their rows compared as they leave cycle 3.
      - one, 2 sets of 2 ways, lines 0 to 2 in set 0 and line 3 in set 1
    * - Snoop input FIFO, bank queue, result queue, output buffer
      - 2 entries each
+   * - Match register
+     - 1 entry
    * - Tracker
      - 2 entries
    * - Outstanding limit
@@ -147,13 +164,21 @@ result and a poison request both wait, are free. The 64-cycle fill window is
 far longer than a lookup, so it may end in any cycle after the entry's lookup
 is done, oldest entry first, and the data arrives in that cycle.
 
-The model leaves out the second snoop channel and its same-cycle push, the
-window match and window writes (every snoop hits a window), the other three
-banks and the arbitration among them, three lookups in flight (with two sets
-the set hazard allows two, and the result queue has two entries against the
-RTL's four), cluster evictions, a fill window that ends before the lookup is
-done (this only hands the data over sooner), reset and the sweep, and every
-command but the fence.
+The model leaves out the second snoop channel and its same-cycle push, window
+ranges and window writes (every snoop hits a window and matching is never
+blocked), the other three banks and the arbitration among them, three lookups
+in flight (with two sets the set hazard allows two, and the result queue has
+two entries against the RTL's four), cluster evictions, a fill window that
+ends before the lookup is done (this only hands the data over sooner), reset
+and the sweep, and every command but the fence.
+
+Two limits come from the sizes. With three snoops the bank queue and the match
+register can hold all of them, so no snoop ever waits in the input FIFO behind
+a blocked match register, and the registered ready never falls because of
+back-pressure. That takes a fourth snoop, and a budget with four snoops was
+not run. A fill's lookup can start in the cycle after its handshake, one cycle
+sooner than the fill-lookup queue of the specification allows, because the
+model has no such queue.
 
 Decisions taken in the models
 -----------------------------
@@ -209,6 +234,10 @@ states it.
    * - Phase B in the cycle a poisoned head is granted
      - The granted poison invalidation belongs to P (see below).
      - RTL (``dcu_fence``)
+   * - Room in the bank queue for the match register
+     - Judged from the queue count at the start of the cycle, so a slot freed
+       by a lookup start in that cycle is taken in the next.
+     - not yet
 
 Counterexamples under the plan
 ------------------------------
@@ -220,15 +249,16 @@ With the poison compare only where the plan puts it, and no order between a
 bank's snoops and fills, both models lose a line from the directory. Pipeline
 trace, empty directory:
 
-1. Cycle 0: snoop of line 0 accepted.
-2. Cycle 1: fill of line 0 for cluster 0 accepted. The snoop leaves its input
-   FIFO in the same cycle and is compared before the fill's entry exists.
-3. Cycle 2: both lookups may start and the scheduler takes the fill, which
+1. Cycle 0: snoop of line 0 accepted. It moves into the match register in
+   cycle 1.
+2. Cycle 2: fill of line 0 for cluster 0 accepted. The snoop leaves its match
+   register in the same cycle and is compared before the fill's entry exists.
+3. Cycle 3: both lookups may start and the scheduler takes the fill, which
    adds cluster 0.
-4. Cycle 7: the snoop's lookup starts after the fill's rows are written. It
+4. Cycle 8: the snoop's lookup starts after the fill's rows are written. It
    hits, clears cluster 0 and sends its invalidation, which reaches cluster 0
-   in cycle 12 while its fill is still in flight, so the cluster keeps the fill.
-5. Cycle 12: the fill window ends and the unpoisoned entry retires. Cluster 0
+   in cycle 13 while its fill is still in flight, so the cluster keeps the fill.
+5. Cycle 13: the fill window ends and the unpoisoned entry retires. Cluster 0
    holds line 0 and the directory does not list it, so a later write would not
    reach it.
 
@@ -247,7 +277,8 @@ Phase B misses a poison invalidation granted in the same cycle
 Pipeline trace, empty directory:
 
 1. Cycle 0: snoop of line 0, fill of line 0 for cluster 0 and a fence accepted
-   together. The snoop poisons the fill in cycle 1.
+   together. The snoop leaves its match register and poisons the fill in
+   cycle 2.
 2. Cycles 1 to 10: the fill is looked up first, the snoop waits on the set
    hazard, and its invalidation to cluster 0 enters the output register in
    cycle 10, putting cluster 0 at its limit.
@@ -269,7 +300,8 @@ Review cases
 ------------
 
 Each fix from the Clarkston-DCU design review is switched off once, and the
-checker must fail. The traces below are the checker's, shortened.
+checker must fail. The traces below are the checker's, shortened, from the
+run with the match register.
 
 .. list-table::
    :header-rows: 1
@@ -291,10 +323,16 @@ checker must fail. The traces below are the checker's, shortened.
        counted, and the fence responds while cluster 1 holds the stale line.
    * - S3: fill waiting where snoops cannot see it
      - ``FILL_WRITES_TRACKER_AT_HANDSHAKE``, both
-     - Pipeline model. Snoop, fill and fence in cycle 0. The fill waits a
-       cycle in an input register, the snoop leaves its FIFO in that cycle and
-       poisons nothing, its lookup misses, and nothing ever invalidates the
-       stale fill.
+     - Message model. Cluster 1 fills line 1, a write to line 1 is accepted,
+       then a fence. The snoop is compared while the fill waits in its input
+       register and poisons nothing, its lookup misses, and the fence
+       completes while cluster 1 holds the stale line. The pipeline model no
+       longer fails with this fix off (6,138,331 states, no error), so
+       ``run.sh`` reports that copy as a failure. A snoop is now compared two
+       cycles after its handshake at the earliest, and the fill waits only one
+       cycle there, so every snoop compared while it waits was accepted
+       before the fill's data was read and is queued ahead of its lookup. The
+       message model lets the fill wait any number of steps and still fails.
    * - R8: count rising at the handshake
      - ``COUNT_AT_REGISTER_LOAD``, pipeline
      - Set 0 full. Snoop of line 2 and fill of line 2 for cluster 0 in cycle
@@ -309,9 +347,10 @@ checker must fail. The traces below are the checker's, shortened.
        completes while cluster 1 holds the old data.
    * - Set hazard
      - ``SET_HAZARD_CHECK``, pipeline
-     - Set 0 full. A fill of line 1 for cluster 0 and a snoop of line 0 read
-       set 0 in consecutive cycles. The snoop's row, built from the old read,
-       drops cluster 0 from line 1 when it is written.
+     - Empty directory. Fills of line 1 and then line 0, both for cluster 0,
+       read set 0 in consecutive cycles. The second fill, working from the old
+       read, takes the same free way, and its rows overwrite line 1 when they
+       are written.
    * - Clusters that never acknowledge
      - ``CLUSTERS_ACKNOWLEDGE``, both
      - The deadlock check fires once the unit waits only for those
@@ -323,10 +362,12 @@ checker must fail. The traces below are the checker's, shortened.
 Runs
 ----
 
-``run.sh``, which ``make model`` calls, was run on the models in this form,
-with four threads, and took 10 minutes 26 seconds. It printed a pass line for
-both models and for each of the 17 copies with a fix or a cluster behaviour
-switched off.
+``run.sh``, which ``make model`` calls, was run on the models in this form
+with two threads (``MODEL_THREADS=2``) on a loaded machine, and took 20
+minutes 10 seconds. It printed a pass line for both models and for 16 of the
+17 copies with a fix or a cluster behaviour switched off, and ended with
+``FAIL model`` because the pipeline model without
+``FILL_WRITES_TRACKER_AT_HANDSHAKE`` found no error (see Review cases).
 
 .. list-table::
    :header-rows: 1
@@ -339,18 +380,24 @@ switched off.
    * - Message
      - 10,145,213
      - 50,810,557
-     - 74 s
+     - 132 s
      - no error, every cover reached
    * - Pipeline
-     - 4,131,193
-     - 8,932,566
-     - 84 s
+     - 6,695,680
+     - 14,315,010
+     - 273 s
      - no error, every cover reached
 
-Two larger budgets were also run once outside ``run.sh``, with the same
-models and four threads. The message model with three fills and two writes in
-place of three fills and one write reached 43,948,322 states in 348 s. The
-pipeline model with two fills and two snoops in place of two fills and one
-snoop reached 19,906,442 states in 412 s. Both found no error and reached every
-cover. They run past the five-minute budget, so ``run.sh`` keeps the smaller
-budgets.
+The pipeline check takes 273 s of the 300 s that ``run.sh`` allows, on two
+threads. Before the match register it took 84 s on four threads, and 170 s on
+two threads of the same loaded machine as the run above. The new model was not
+timed on four threads.
+
+Two larger budgets were also run once outside ``run.sh``, with four threads,
+on the models as they stood before the match register. The message model with
+three fills and two writes in place of three fills and one write reached
+43,948,322 states in 348 s. The pipeline model with two fills and two snoops in
+place of two fills and one snoop reached 19,906,442 states in 412 s. Both found
+no error and reached every cover. They run past the five-minute budget, so
+``run.sh`` keeps the smaller budgets. Neither was repeated with the match
+register.

@@ -123,9 +123,11 @@ type
     copies: array [ClusterId] of array [LineId] of Copy;
     pending_acks: array [ClusterId] of 0..OUTSTANDING_LIMIT+1;
 
-    -- Snoop input FIFO and bank queue
+    -- Snoop input FIFO, match register and bank queue
     fifo: array [0..SNOOP_DEPTH-1] of LineId;
     fifo_count: 0..SNOOP_DEPTH;
+    match_valid: boolean;
+    match_line: LineId;
     queue: array [0..QUEUE_DEPTH-1] of LineId;
     queue_count: 0..QUEUE_DEPTH;
     queue_ahead: array [0..QUEUE_DEPTH-1] of boolean;
@@ -354,6 +356,7 @@ end;
 function drained(): boolean;
 begin
   return s.fifo_count = 0
+       & !s.match_valid
        & s.queue_count = 0
        & !s.skid_valid
        & (forall i: 0..TRACKER_ENTRIES-1 do
@@ -377,6 +380,7 @@ function unit_idle(): boolean;
 begin
   return s.phase = Idle
        & s.fifo_count = 0
+       & !s.match_valid
        & s.queue_count = 0
        & !s.skid_valid
        & s.entry_count = 0
@@ -583,6 +587,7 @@ ruleset populated: boolean; two_fills: boolean do
       s.ack_reg[c] := false;
     end;
     s.fifo_count := 0;
+    s.match_valid := false;
     s.queue_count := 0;
     s.s3.valid := false;
     s.s4.valid := false;
@@ -687,8 +692,8 @@ var
   have_candidate: boolean;
   from_buffer: boolean;
   load: boolean;
-  pop: boolean;
-  pop_line: LineId;
+  leave: boolean;
+  advance: boolean;
   retire: boolean;
   done_index: 0..TRACKER_ENTRIES;
   entries: EntryArray;
@@ -730,6 +735,10 @@ begin
                & forall c: ClusterId do
                    ack_bit(ack_bits, c) = (CLUSTERS_ACKNOWLEDGE & s.pending_acks[c] > 0)
                  end;
+
+  -- Bank stages keep their numbers from the scheduler in cycle 2 on. A
+  -- snoop reaches the scheduler three cycles after its handshake, and a
+  -- fill in the cycle after its own.
 
   -- Scheduler, cycle 2
   fill_index := waiting_fill();
@@ -797,11 +806,10 @@ begin
     load := !held(candidate.mask);
   end;
 
-  -- Snoop pop, cycle 1
-  pop := s.fifo_count > 0 & s.queue_count < QUEUE_DEPTH;
-  if pop then
-    pop_line := s.fifo[0];
-  end;
+  -- Snoop intake. The match register is left for the bank queue only when
+  -- the queue has room, and the head of the FIFO moves in behind it.
+  leave := s.match_valid & s.queue_count < QUEUE_DEPTH;
+  advance := s.fifo_count > 0 & (!s.match_valid | leave);
 
   -- Tracker head retirement
   retire := grant_poison;
@@ -921,8 +929,8 @@ begin
       end;
     end;
   end;
-  if pop then
-    poison_line(entries, count, pop_line);
+  if leave then
+    poison_line(entries, count, p.match_line);
   end;
   if grant_bank then
     if winner.kind = BackInv then
@@ -1054,8 +1062,8 @@ begin
     undefine s.queue[s.queue_count];
     undefine s.queue_ahead[s.queue_count];
   end;
-  if pop then
-    s.queue[s.queue_count] := pop_line;
+  if leave then
+    s.queue[s.queue_count] := p.match_line;
     s.queue_ahead[s.queue_count] := false;
     s.queue_count := s.queue_count + 1;
   end;
@@ -1077,8 +1085,15 @@ begin
     end;
   end;
 
-  -- Snoop input FIFO
-  if pop then
+  -- Match register and snoop input FIFO
+  if advance then
+    s.match_valid := true;
+    s.match_line := p.fifo[0];
+  elsif leave then
+    s.match_valid := false;
+    undefine s.match_line;
+  end;
+  if advance then
     for i := 0 to SNOOP_DEPTH - 1 do
       if i + 1 < p.fifo_count then
         s.fifo[i] := p.fifo[i + 1];
@@ -1174,6 +1189,18 @@ begin
     end;
   end;
 
+  -- Once the last fence has responded, no stale copy is ever checked
+  -- again, so clear the marks to merge states that differ only there
+  if s.fences_left = 0 & s.phase = Idle then
+    for c: ClusterId do
+      for l: LineId do
+        if s.copies[c][l].state != Invalid then
+          s.copies[c][l].stale := false;
+        end;
+      end;
+    end;
+  end;
+
   -- A free way's tag is never read, so drop it to keep states apart only
   -- where they differ
   for set2: SetId do
@@ -1226,6 +1253,9 @@ cover "the set hazard holds a queued snoop"
 cover "the set hazard holds a fill"
   waiting_fill() < TRACKER_ENTRIES & !forced_write()
   & set_hazard(set_of(s.entries[waiting_fill()].line));
+
+cover "a full bank queue holds a snoop in the match register"
+  s.match_valid & s.queue_count = QUEUE_DEPTH & !s.inputs_taken;
 
 cover "a snoop and a fill are accepted in the same cycle"
   s.inputs_taken & s.snoop_in < LINE_COUNT & s.fill_in < LINE_COUNT;

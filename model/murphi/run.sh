@@ -4,8 +4,8 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work="$root/build/model"
-threads=4
+work=${MODEL_WORK:-$root/build/model}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 status=0
 
