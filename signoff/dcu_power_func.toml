@@ -122,14 +122,20 @@ sources.VSS = [
   ["M9", 130.160, 181.000],
   ["M9", 17.660, 219.000],
   ["M9", 17.660, 225.000],
+  ["M9", 17.660, 231.000],
   ["M9", 30.160, 219.000],
   ["M9", 30.160, 225.000],
+  ["M9", 30.160, 231.000],
   ["M9", 67.660, 219.000],
   ["M9", 67.660, 225.000],
+  ["M9", 67.660, 231.000],
   ["M9", 80.160, 219.000],
   ["M9", 80.160, 225.000],
+  ["M9", 80.160, 231.000],
   ["M9", 117.660, 219.000],
   ["M9", 117.660, 225.000],
+  ["M9", 117.660, 231.000],
   ["M9", 130.160, 219.000],
   ["M9", 130.160, 225.000],
+  ["M9", 130.160, 231.000],
 ]
