@@ -7,3 +7,4 @@ run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF)
 6,detailed placement (CI run from a clean clone),17.6,0.0,-19.4,,,8384.3,50765,08_ci_placement.rst
 7,global route (tree without repair; hold repair stopped),-380.8,-549368.7,-106.5,0,,8881.8,53332,09_first_clock_tree.rst
 8,global route (detailed routing stopped in its third iteration at 5189 violations),-90.5,-3739.6,-45.5,0,,9842.2,64566,10_clock_tree_and_route.rst
+9,global route (RTL freeze),-15.6,-97.4,-55.2,0,,9866.0,65414,12_match_register.rst

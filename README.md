@@ -22,15 +22,26 @@ on the clock-gate enables of the bank queues and the tracker, whose gates
 clock well ahead of their registers (-90.5 ps at global route), and the hold
 of the scan retiming flops (-49.2 ps).
 
-RTL freeze is not declared. Run 8 calls for one more RTL change: the
-enables of the bank-queue, tracker and snoop-input clock gates miss setup
-because their gates clock ahead of their registers, and the logic behind
-them is about 830 ps at SS. The outline of run 8 (core 149.796 x 226.800 um,
-die 154.116 x 231.120 um = 35,619 um2) was sized for 10% growth from the
-scan netlist; run 8 measured 17%, and `flow/floorplan.py --growth 1.17`
-gives core 152.226 x 228.960 um and die 156.546 x 233.280 um (36,519 um2,
-ratio 1.50). The outline is fixed with the freeze, from the area that the
-run after the RTL change measures.
+## RTL freeze
+
+The RTL is frozen at commit 6e9d5c2 (the snoop match register). That change
+came from run 8's tree: the enables of the bank-queue, tracker and
+snoop-input clock gates missed setup by up to 208.5 ps before repair,
+because their logic ran from the snoop head through the window match (about
+830 ps at SS) while the gates clock ahead of their registers. With the match
+registered, run 9's setup repair after the tree started at -100.6 ps on 109
+endpoints instead of 770 and ended with none. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The outline is fixed with the freeze, from run 9's synthesized area and the
+growth that run 8 measured (`flow/outline.mk`, made by `flow/floorplan.py`):
+
+| | |
+|---|---|
+| Core | 150.120 x 228.960 um = 34,371.5 um2, 1.53:1 |
+| Die | 154.440 x 233.280 um = 36,027.8 um2 |
+| Channels | 15.876 um |
+| Utilization as the plan defines it | 56.3% at run 9's global route (9,723.8 um2 of cells and 142.2 um2 of taps over 17,517.7 um2) |
 
 ## Targets and results
 
@@ -103,9 +114,24 @@ apply.
 - The scan ports are timed against the mean arrival of `scan_clk` over all
   four groups, so once the tree is built the undelayed port registers may sit
   past sign-off's port-skew window in shift. Not yet measured.
-- Mutant 106 of the draw (the count of older snoops in `dcu_cp` stuck) survives.
-  A 30-cycle bounded check from reset found no output difference, so it looks
-  equivalent, but the induction did not close and it is not proved.
+- Mutant 104 of the draw (the count of older snoops in `dcu_cp` stuck; 106
+  before the match register) survives. A k-induction proof on two copies of
+  `dcu_cp`, with the clock gates replaced by load enables and the assumption
+  that a channel blocked for a window write moves no snoop into its match
+  register, found the two equal and failed without the assumption. That
+  proof was a scratch check and is not committed.
+- The pipeline model no longer fails with the fix for review case 3 (a fill
+  waiting where snoops cannot see it) switched off: with the match register
+  a snoop is compared two cycles after its handshake at the earliest, and
+  the model's fill waits one cycle. The message model still fails without
+  the fix. `make model` therefore ends `FAIL model`; see the protocol models
+  document, Review cases. The pipeline model's check took 273 s of its 300 s
+  limit on two threads, and with three snoops it never holds a snoop in the
+  input buffer behind a blocked match register.
+- The testbench counts an invalidation as owed to a fence only if it appears
+  by the fourth cycle after the fence, where the pipeline now allows the
+  ninth, and the reference model's wait of a snoop between its handshake and
+  its tracker compare cannot be seen at the ports. Both are safe but loose.
 - At 48 tracker entries the unit reaches 0.576 fills per cycle, not the 0.75
   that the entries allow; the unit is built with 24.
 - The random runs check invalidation masks as a superset of the clusters that
