@@ -1,13 +1,13 @@
 # Shift power case, over the 300 shift pulses of the shift run
 
 # dcu_sram holds every chip enable low in shift, so the SRAMs draw no access
-# power.
+# power; sign-off takes no macro_mw of zero, so they keep only their Liberty
+# power at the simulated activity.
 [power]
 mode = "shift"
 workload = "test=shift"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
-macro_mw.fakeram_256x128 = 0.0
 
 # Bump feed points on the M9 straps, printed by flow/power_sources.py from the
 # floorplan database
