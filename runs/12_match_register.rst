@@ -84,9 +84,12 @@ Hold repair then stopped the tree step::
     [ERROR RSZ-0060] Max buffer count reached.
 
 It started from 9,852 endpoints (run 8: 9,158) and -32,758 ps of TNS
-against the 20 ps margin (run 8: -12,552 ps). The area grew 3.2%, as in
-run 8 with 5,885 buffers, so the repair inserted and removed buffers as it
-went until it reached the default cap of 20% of the instances. The worst
+against the 20 ps margin (run 8: -12,552 ps), and reached the default cap
+of 20% of the instances. The area column counts the macros, so +3.2% is
+about 850 um2 of buffers. (Run 8's final database holds 11,219 hold buffers,
+817.9 um2 or 8.43% of the cell area, by ``make final-checks``, although
+the repair's closing line there reads 5,885 inserted; the README and the
+run 8 record quoted that line.) The worst
 endpoint stayed on the lockup latch of chain 5 for over 9,000 iterations in
 both runs. The tree alone, built again on each placement with the same
 scripts and timed at FF with placement parasitics, gives -32.5 ns of hold
@@ -97,8 +100,9 @@ groups of D pins are ``u_cp.window_write_data`` (port paths), the banks'
 started again with the cap at 40%.
 
 With the cap at 40% the tree step went through (59 minutes). Hold repair
-took 47 minutes and stopped where the first start had been stopped, with the
-area up 3.7%::
+took 47 minutes and stopped where the first start had been stopped, with
+12,920 hold buffers (941.9 um2, 9.69% of the cell area, over the 8% target;
+``make cells-check`` on the global-routed database)::
 
     final |       0 |   12920 |            0 |    +3.7% | -63.276 | -1226.979 | scan_lockup_5/D
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.

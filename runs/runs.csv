@@ -6,5 +6,5 @@ run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF)
 5,detailed placement,28.4,0.0,-19.7,0.0996,,8378.3,50688,06_placement_24_entries.rst
 6,detailed placement (CI run from a clean clone),17.6,0.0,-19.4,,,8384.3,50765,08_ci_placement.rst
 7,global route (tree without repair; hold repair stopped),-380.8,-549368.7,-106.5,0,,8881.8,53332,09_first_clock_tree.rst
-8,global route (detailed routing stopped in its third iteration at 5189 violations),-90.5,-3739.6,-45.5,0,,9842.2,64566,10_clock_tree_and_route.rst
+8,final (routed with 0 router violations; sign-off in full),-81.6,-11780.0,-40.8,0,0,9842.2,64566,11_route_and_signoff.rst
 9,global route (RTL freeze),-15.6,-97.4,-55.2,0,,9866.0,65414,12_match_register.rst

@@ -176,9 +176,10 @@ estimate_parasitics -placement
 # iterations, but needs 5 to 40 s an iteration at this size (run 8), so it
 # is cut off at 150 iterations.
 repair_timing_helper -setup -max_iterations 150
-# Hold repair inserts and removes buffers as it goes, and in run 9 it reached
-# the default cap of 20% of the instances (RSZ-0060) with the area up only
-# 3.2%, as in run 8, so the cap is raised.
+# In run 9 hold repair reached the default cap of 20% of the instances
+# (RSZ-0060 at 11,477 buffers) and stopped the step, so the cap is raised.
+# That many buffers break the 8% hold-buffer target, which the tree itself
+# must bring down.
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -10,17 +10,17 @@ acknowledged. The block is one flat level, `dcu`, in ASAP7 at 1.0 GHz, built
 with OpenROAD-flow-scripts, with full scan in four staggered groups and clock
 gating.
 
-![Placed dcu: twelve SRAMs in two rows with their channels, the band between](runs/placed.png)
+![Routed dcu (run 8): twelve SRAMs in two rows with their channels, the band between, M8 and M9 straps over all](runs/routed.png)
 
-The design is **not signed off**. Run 8 took it from synthesis through the
-clock tree and global route with no overflow (run record "Clock tree with
-SRAM clock buffers, repair and global route"). Its detailed routing was
-stopped in the third iteration (5,189 violations after the second, 33 and
-47 minutes for the first two), so the GDS and the full `signoff` run in both power
-configurations are the next work. The largest misses so far are setup at SS
-on the clock-gate enables of the bank queues and the tracker, whose gates
-clock well ahead of their registers (-90.5 ps at global route), and the hold
-of the scan retiming flops (-49.2 ps).
+The design is **not signed off**. Run 8, on the RTL before the freeze, was
+routed to a GDS with no router violation and went through `signoff` in
+full in both power configurations (run record "Run 8 routed, and its first
+full sign-off"). Both end `SIGNOFF FAIL` on slack, clocks and electrical;
+every other check passes or does not apply, DRC and LVS included, and each
+failing item stands in `signoff/pending` with its figure. Run 9, on the
+frozen RTL and outline, went through the clock tree and global route with
+no overflow and -15.6 ps of setup at SS (run record "Match register and the
+frozen outline"); its detailed routing and sign-off are the next work.
 
 ## RTL freeze
 
@@ -45,33 +45,34 @@ growth that run 8 measured (`flow/outline.mk`, made by `flow/floorplan.py`):
 
 ## Targets and results
 
-Figures come from run 8 (run record "Clock tree with SRAM clock buffers,
-repair and global route"), at the stage that the last
-column names, unless it says otherwise. The bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on this RTL.
+Run 8 figures come from its routed database: `signoff` in both power
+configurations and the own checks (`make scan-sim`, `make final-checks`) on
+it. Run 9 figures come from its global route. The bench figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | func at placement with ideal clocks -43.6 ps (target: no worse than -50 ps); -39.3 ps after the tree and -90.5 ps after global route with the flow's constraints; the worst paths end at clock-gate enables | run 8, `make place-checks`, clock tree, global route |
-| Hold | met at FF, 10 ps uncertainty, every mode | -49.2 ps at global route (scan retiming flops); 5,885 hold buffers after the tree | run 8, global route |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | run 8 routed: func setup -81.6 ps at SS (458 endpoints, the clock-gate enables), +138 ps at TT; run 9: -15.6 ps at global route, TNS -97.4 ps | sign-off of run 8; run 9 global route |
+| Hold | met at FF, 10 ps uncertainty, every mode | run 8 routed: -40.8 ps at FF in func (lockup latches), scan_out output hold -504 ps at FF and -1,117 ps at SS in shift; run 9: -55.2 ps at global route | sign-off of run 8; run 9 global route |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
-| Snoop to invalidation | at most 8 cycles | 7 cycles | bench `test=latency` |
-| Fills | `TRACKER_ENTRIES / 64` per cycle | 37.2 per 100 cycles at 24 entries (0.992 of the target) | bench `test=workload` |
+| Snoop to invalidation | at most 8 cycles | 8 cycles (7 before the match register) | bench `test=latency` |
+| Fills | `TRACKER_ENTRIES / 64` per cycle | 37.1 per 100 cycles at 24 entries (0.989 of the target) | bench `test=workload` |
 | `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
-| Cells | about 50,000 placed | 51,700 at synthesis, 64,566 after the tree with 5,885 hold buffers | run 8 |
-| Utilization | 56% of the core less the macros at the final database | 49.8% at placement (74.7% counting the macros, as sign-off does); 57.5% at global route (9,842 um2 of cells) | run 8, `make final-checks` on the placed database, global route report |
-| Outline | about 1.5:1 | core 149.80 x 226.80 um (1.51:1), die 154.12 x 231.12 um = 35,619 um2 | `flow/outline.mk` |
-| SLVT | at most 28% of cells | 12.8% at placement | run 8 |
-| Hold buffers | under 8% of cell area | 5,885 inserted after the tree (+3.2% area) | run 8, clock tree |
-| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | 0.48 to 0.51 ns steps at TT, group 3 at 2.31 ns at SS, 0.34 to 0.36 ns steps at FF | run 8 placed database |
-| Stagger groups | a quarter of the flops each within 10% | 2,719 / 2,756 / 2,692 / 2,888 (within 4.5%) | run 8 |
-| Chains | 16, four per group, within 5% inside a group | 673 to 722 flops, equal within each group | run 8 |
-| SRAM clocks | at least 50 ps ahead of the bank registers at FF | 35 to 91 ps ahead of the bank's mean register arrival (8 of 12 under 50) | run 8, `make clock-report` after the tree |
-| Scan simulation | every chain, both ends of the `scan_en` window | 64 of 64 chain and case lines pass on the global-routed netlist | run 8, `make scan-sim` |
-| IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | not run yet | |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off, this RTL |
-| Coverage | 90% of lines and branches | 434 of 434 lines, 211 of 211 branches | CI run of 95ace0a |
+| Cells | about 50,000 placed | run 9: 51,101 at synthesis, 49,824 placed, 65,414 at global route with the hold buffers | run 9 |
+| Utilization | 56% of the core less the macros at the final database | run 9: 48.1% placed, 56.3% at global route (73.5% and 77.7% counting the macros); run 8 final 57.5% on its outline | run 9 floorplan check and global route; `make final-checks` on run 8 |
+| Outline | about 1.5:1 | core 150.120 x 228.960 um (1.53:1), die 154.440 x 233.280 um = 36,027.8 um2 | `flow/outline.mk` |
+| SLVT | at most 28% of cells | run 9: 9.0% placed; run 8 final: 11.2% | `make cells-check` |
+| Hold buffers | under 8% of cell area | run 8 final: 11,219 cells, 8.43%; run 9 at global route: 12,920 cells, 9.69% | `make final-checks`, `make cells-check` |
+| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | run 8 routed and extracted: 535, 592 and 649 ps steps at TT, group 3 at 2,749 ps at SS; run 9 placed: group 3 at 2,247 ps at SS | `make final-checks` on run 8; `make stagger` on run 9 |
+| Stagger groups | a quarter of the flops each within 10% | run 9: 2,807 / 2,756 / 2,692 / 2,888 (within 3.7%) | run 9 floorplan check |
+| Chains | 16, four per group, within 5% inside a group | run 9: 673 to 722 flops, within 0.2% inside a group | run 9 floorplan check |
+| SRAM clocks | at least 50 ps ahead of the bank registers at FF | run 9: 53.2 to 80.6 ps ahead of the bank's mean register arrival, all twelve | `make clock-report` on run 9's tree |
+| Scan simulation | every chain, both ends of the `scan_en` window | run 8 final netlist: every chain and case line passes; 2,304 of 22,134 captured bits (SRAM read data) not compared | `make scan-sim` on run 8 |
+| IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | run 8: 2.30% functional (93.9 mW in the burst, 4 mW per SRAM), 0.72% in shift (25.9 mW) | sign-off of run 8 |
+| DRC, LVS | clean, no class beyond a stock block's | run 8: 0 violations (56,164 stock markers), LVS 7 of 7 | sign-off of run 8 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off, frozen RTL |
+| Coverage | 90% of lines and branches | 443 of 443 lines, 213 of 213 branches | sign-off, frozen RTL |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
@@ -82,38 +83,71 @@ entries the workload reached 0.576 fills per cycle against 0.75, so sizes above
 The design is flat, so sign-off's flat timing across a hierarchy does not
 apply.
 
+## Sign-off
+
+`signoff run signoff/dcu.toml` (functional power case) and
+`signoff run signoff/dcu.toml -D variant=shift` (shift power case) on run
+8's final database, in full. Both configurations share every check but
+power and IR.
+
+| Check | Functional case | Shift case | Pending item |
+|---|---|---|---|
+| design, bench, coverage, mutants, gatesim | pass | pass | |
+| size, equiv, rtl, structure, crossings | pass | pass | |
+| placement, macros, grid, routing | pass | pass | |
+| power | pass, 93.9 mW | error on a zero macro power; pass, 25.9 mW, once removed | |
+| ir | pass, 2.30% | error as above; pass, 0.72% | |
+| drc, lvs | pass (0 violations) | pass | |
+| corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | |
+| slack | fail: setup -81.6 ps at SS, hold -45.6 ps, scan_out output hold -1,117 ps | same | `dcu:slack:*` |
+| clocks | fail: port skew 108 ps in func and 1,234 ps in shift, clock slew 94.6 ps | same | `dcu:clocks:*` |
+| electrical | fail: stagger delay cell load and slew, unbuffered `scan_out` | same | `dcu:electrical:*` |
+| lock, frozen, antenna, rebuilt, levels, faults, record | N/A | N/A | |
+
+The own checks on the same database: `make scan-sim` passes;
+`make final-checks` fails on utilization (57.5% on run 8's outline),
+hold-buffer area (8.43%) and the routed stagger steps, and passes its
+four-state run on the final netlist; `make views` fails its arc check. Each
+stands in `signoff/pending` under a key without a colon.
+
 ## Open items and known weaknesses
 
-- Detailed routing, fill, the GDS and the full sign-off run in both power
-  configurations (`make signoff`) have not finished, so `signoff/pending`
-  does not exist yet and the IR drop, power, DRC and LVS are not measured.
-  The views, the final checks and the scan simulation have run only on the
-  placed and global-routed databases.
-- Setup after global route is -90.5 ps at SS. The worst endpoints are the
-  enables of the clock gates of the bank queues, the tracker entries and the
-  snoop inputs: their gates clock 140 to 170 ps ahead of the registers that
-  launch the enables, and the enable logic from the snoop head address
-  through the window match takes about 830 ps at SS. Setup repair after the
-  tree is bounded at 150 iterations because it slowed to 40 s an iteration.
-- Hold after repair stands at -50 ps on the scan retiming flops at the chain
-  tails (`scan_retime_*`), which hold repair did not move.
-- Eight of the twelve SRAM clock pins are 35 to 47 ps ahead of their bank's
-  mean register arrival at FF, under the plan's 50 ps; the tap step met
-  53 to 85 ps against the registers that drive each macro, before hold
-  repair.
-- Utilization at global route is 57.5%, over the 56% the outline was sized
-  for: the growth from the scan netlist was 17%, not the 10% assumed
-  (5,885 hold buffers). The outline was not derived again from this figure
-  in this pass.
+- Sign-off of run 8 in both power configurations ends `SIGNOFF FAIL` on
+  slack, clocks and electrical; `signoff/pending` lists each item with its
+  figure. Run 8 predates the freeze, so its setup miss on the clock-gate
+  enables is the one that the match register removes (run 9 left the tree
+  with no setup miss). The run ran in a separate checkout of commit cdb9978,
+  where `lock` had no locked copy to compare with and printed N/A; `lock`
+  passes on main. The shift case first stopped its power and IR checks on a
+  macro power of zero; with that entry removed they passed in a run of
+  their own (`--only power,ir`).
+- Scan ports in shift: the ports are timed against the mean `scan_clk`
+  arrival over the four staggered groups, so the port registers of groups 0
+  and 3 lie up to 1.23 ns from it (port skew) and 71 of the 130 `scan_out`
+  bits miss output hold by up to 1.12 ns at SS. The constraints or the
+  retiming of `scan_out` must change.
+- The last delay cell of the group 3 stagger line drives 25.2 fF against its
+  23.0 fF limit, with a 593 ps slew at SS at the group mux, and with routed
+  parasitics the stagger steps are 535, 592 and 649 ps at TT (group 3 at
+  2,749 ps at SS), over the 0.5 ns steps. The delay lines need buffering by
+  location or fewer cells a step once routed.
+- Hold: the lockup latches keep hold repair on one endpoint for thousands
+  of iterations and still miss by about 45 ps; run 9's group means lie 55 ps
+  apart at SS; hold buffers take 8.43% of the cell area on run 8 and 9.69%
+  on run 9 against the 8% target. Run 9's hold repair needed its cap raised
+  from 20% to 40% of the instances.
+- Detailed routing of run 8 took 3.5 hours on 13 threads, three of its
+  eight iterations over 30 minutes each (M2 end-of-line and M3 spacing).
+- The Liberty views' latest clock-to-output arc (`inv_valid`) is below the
+  latest output that their own sessions measure (`scan_out[14]`), so
+  `make views` fails its check.
+- `scan_out` ports have no output buffer (sign-off's port_buffers item).
 - The scan simulation leaves 10% of the captured bits unchecked: flops that
   capture SRAM read data, which the kit model drives unknown after a clock
   with the chip enable low. Only the stagger cells carry delays there, so
   skew and hold stay with static timing.
 - Hold in shift with the stagger as ideal latency leaves one endpoint below
   zero before the clock tree, the D pin of a lockup latch (`make shift-hold`).
-- The scan ports are timed against the mean arrival of `scan_clk` over all
-  four groups, so once the tree is built the undelayed port registers may sit
-  past sign-off's port-skew window in shift. Not yet measured.
 - Mutant 104 of the draw (the count of older snoops in `dcu_cp` stuck; 106
   before the match register) survives. A k-induction proof on two copies of
   `dcu_cp`, with the clock gates replaced by load enables and the assumption
