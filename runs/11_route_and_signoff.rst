@@ -127,5 +127,11 @@ Liberty arcs leave out the latest output that their own sessions measure::
 
     FAIL fast model gives 384.1 ps clock to output, its corner measured 445.4 ps
 
+``make final-checks-bad``, ``make views-check-bad`` and ``make scan-sim-bad``
+then ran on the same database, and each check failed on its broken input
+(flops clocked from the wrong group and a netlist that leaves a control
+output unknown, views whose corners disagree, a chain file that differs from
+the netlist in chains 5 and 12).
+
 Every failing item stands in ``signoff/pending``. The figures are run 8's,
 on the RTL and outline before the freeze.
