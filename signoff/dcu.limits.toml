@@ -81,3 +81,14 @@ max = 48
 figure = "fill_rate_per_entry"        # fills per cycle against TRACKER_ENTRIES / 64
 value = "bench_fill_rate_pct * 0.64 / bench_tracker_entries"
 min = 0.97
+
+# Outline, fixed at RTL freeze: die 154.440 x 233.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 36028
+
+[[goal]]
+figure = "die_aspect"                 # height over width, about 1.5:1
+value = "die_height_um / die_width_um"
+min = 1.4
+max = 1.6
