@@ -46,7 +46,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Stages
 # ORFS does not track the outline, the hooks or the sourced constraints, so
 # a change to any of them starts the floorplan again.
-HOOKS = floorplan_pre scan_swap io_pins macro_place pdn scan_stitch place_post
+HOOKS = floorplan_pre scan_swap io_pins macro_place pdn scan_stitch clock_cells place_post
 PHYSICAL_INPUTS = $(DCU_ROOT)/flow/config.mk $(DCU_ROOT)/flow/outline.mk \
 	$(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,$(HOOKS)) \
 	$(patsubst %,$(DCU_ROOT)/flow/sdc/dcu_%.sdc,flow common func_ports test_ports)

@@ -45,20 +45,34 @@ module dcu_clock
     .Y(shift_n)
   );
 
-  // Delay lines, one step for each group after the first
+  // Delay line
+  // Each step's last cell branches off the line and drives only its group
+  // mux, so a step's delay does not depend on the next step's load or on
+  // where the mux sits. The line itself carries one cell fewer before the
+  // first branch, so every group lags the one before by exactly
+  // DELAY_CELLS_PER_STEP cells.
+  logic [STAGGER_GROUPS-1:0] line;
   logic [STAGGER_GROUPS-1:0] delayed;
+  assign line[0] = scan_clk;
   assign delayed[0] = scan_clk;
 
   for (genvar g = 1; g < STAGGER_GROUPS; g++) begin : g_step
-    logic [DELAY_CELLS_PER_STEP:0] tap;
-    assign tap[0] = delayed[g-1];
-    for (genvar c = 0; c < DELAY_CELLS_PER_STEP; c++) begin : g_cell
+    localparam int LINE_CELLS = (g == 1) ? DELAY_CELLS_PER_STEP - 1 : DELAY_CELLS_PER_STEP;
+    logic [LINE_CELLS:0] tap;
+    assign tap[0] = line[g-1];
+    for (genvar c = 0; c <= LINE_CELLS; c++) begin : g_cell
+      logic out;
       HB4xp67_ASAP7_75t_R u_delay (
         .A(tap[c]),
-        .Y(tap[c+1])
+        .Y(out)
       );
+      if (c < LINE_CELLS) begin : g_line
+        assign tap[c+1] = out;
+      end else begin : g_branch
+        assign delayed[g] = out;
+      end
     end
-    assign delayed[g] = tap[DELAY_CELLS_PER_STEP];
+    assign line[g] = tap[LINE_CELLS];
   end
 
   // Group muxes

@@ -27,10 +27,11 @@ proc early_arrival {pin} {
   }
   return $arrival
 }
-set cells [llength [get_cells u_clock.g_step\[1\].g_cell*]]
 set start [early_arrival [get_pins u_clock.g_step\[1\].g_cell\[0\].u_delay/A]]
 set latency {}
 foreach group {1 2 3} {
+  # The last cell of each step is the branch to its group mux
+  set cells [llength [get_cells u_clock.g_step\[$group\].g_cell*]]
   set last [get_pins u_clock.g_step\[$group\].g_cell\[[expr {$cells - 1}]\].u_delay/Y]
   lappend latency [expr {[early_arrival $last] - $start}]
 }

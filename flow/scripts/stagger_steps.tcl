@@ -25,24 +25,39 @@ if {[info exists ::env(DCU_SPEF)] && $::env(DCU_SPEF) ne ""} {
 }
 
 # The steps hang off scan_clk with no clock defined, so an unclocked input
-# delay gives the path its start.
+# delay gives the path its start. Each group's lag is read where its delay
+# line enters its group mux, against scan_clk at the test clock mux, and the
+# step is the difference between neighbouring groups. The mux outputs carry
+# the whole group net before the clock tree, so they are not used.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 set_input_delay 0 [get_ports scan_clk]
-set cells [llength [get_cells u_clock.g_step\[1\].g_cell*]]
+
+proc mux_arrival {pin corner} {
+  utl::redirectStringBegin
+  report_checks -from [get_ports scan_clk] -through [get_pins [string map {[ \\[ ] \\]} $pin]] \
+    -unconstrained -corner $corner -path_delay max -fields {input_pin}
+  set report [utl::redirectStringEnd]
+  set pattern "(\[-\\d.\]+)\\s+\[v^\] [string map {[ \\[ ] \\] . \\.} $pin] "
+  if {![regexp $pattern $report -> arrival]} {
+    utl::error FLW 940 "No path from scan_clk through $pin."
+  }
+  return $arrival
+}
+
+set muxes [list u_clock.u_test_mux/B1]
+foreach group {1 2 3} {
+  lappend muxes u_clock.g_group\[$group\].u_group_mux/B1
+}
 foreach corner {typical slow fast} {
+  set base [mux_arrival [lindex $muxes 0] $corner]
   set previous 0.0
   foreach step {1 2 3} {
-    set last [get_pins u_clock.g_step\[$step\].g_cell\[[expr {$cells - 1}]\].u_delay/Y]
-    utl::redirectStringBegin
-    report_checks -from [get_ports scan_clk] -through $last -unconstrained -corner $corner -path_delay max
-    set report [utl::redirectStringEnd]
-    set pattern "(\[-\\d.\]+)\\s+\[v^\] u_clock.g_step.$step..g_cell.[expr {$cells - 1}]..u_delay/Y"
-    if {![regexp $pattern $report -> arrival]} {
-      utl::error FLW 940 "No path through the end of step $step."
-    }
-    puts [format "%-7s step %d: %6.1f ps from scan_clk, step %6.1f ps, %5.1f ps a cell" \
-      $corner $step $arrival [expr {$arrival - $previous}] [expr {($arrival - $previous) / $cells}]]
-    set step_ps($corner,$step) [expr {$arrival - $previous}]
-    set previous $arrival
+    set lag [expr {[mux_arrival [lindex $muxes $step] $corner] - $base}]
+    puts [format "%-7s step %d: group %d lags group 0 by %6.1f ps, step %6.1f ps" \
+      $corner $step $step $lag [expr {$lag - $previous}]]
+    set step_ps($corner,$step) [expr {$lag - $previous}]
+    set previous $lag
   }
   set group3_ps($corner) $previous
 }
