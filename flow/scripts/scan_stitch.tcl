@@ -1,6 +1,8 @@
 # Scan insertion, second step: stitch the SDFH flops into 16 chains by
 # location, four for each stagger group
 
+source [file join [file dirname [info script]] clock_cells.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains_per_group 4
@@ -214,8 +216,13 @@ for {set group 0} {$group < $groups} {incr group} {
       set retime [odb::dbInst_create $block $retime_master "scan_retime_$chain"]
       [$retime findITerm CLK] connect $undelayed
       [$retime findITerm D] connect $tail
-      [$retime findITerm QN] connect $out_net
+      set retimed [odb::dbNet_create $block "scan_retimed_$chain"]
+      [$retime findITerm QN] connect $retimed
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $retimed
+      [$buffer findITerm Y] connect $out_net
       place_beside $retime $last
+      place_beside $buffer $last
     } else {
       # The last flop's QN also feeds its own logic, so the port gets a
       # buffer of its own rather than sharing that net.
@@ -240,7 +247,10 @@ for {set group 0} {$group < $groups} {incr group} {
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
-set file [open $::env(DCU_SCAN_DEFINITION) w]
+# The clock tree step orders each chain again by clock leaf and writes the
+# definition anew, from this copy of the placed order.
+set place_definition [file rootname $::env(DCU_SCAN_DEFINITION)]_place.json
+set file [open $place_definition w]
 puts $file "\{\n  \"chains\": \["
 set entries {}
 foreach entry $report {
@@ -260,6 +270,7 @@ foreach entry $report {
 puts $file [join $entries ",\n"]
 puts $file "  \]\n\}"
 close $file
+file copy -force $place_definition $::env(DCU_SCAN_DEFINITION)
 
 # Figures
 for {set group 0} {$group < $groups} {incr group} {
