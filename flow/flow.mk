@@ -67,7 +67,7 @@ place: $(FLOW_RESULTS)/physical_inputs.stamp
 
 # The clock tree hooks are not tracked by ORFS either, so a change to them
 # starts the tree again, and a change to the global route hook the routing.
-CLOCK_INPUTS = $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,cts_pre cts_post)
+CLOCK_INPUTS = $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,cts_pre cts_post scan_reorder)
 
 $(FLOW_RESULTS)/clock_inputs.stamp: $(CLOCK_INPUTS)
 	$(ORFS) clean_cts clean_route clean_finish

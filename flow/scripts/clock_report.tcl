@@ -60,11 +60,16 @@ proc core_arrival {pin side} {
 # We follow each group clock through the tree buffers, the clock gates and
 # the balancing buffers down to the register and SRAM clock pins. The late
 # arrival over both corners is the slow one, the early arrival the fast one.
-set roots [list 0 [$block findInst u_clock.u_test_mux]]
+set roots [list 0 [$block findInst u_clock_group0_root]]
+if {[lindex $roots 1] eq "NULL"} {
+  set roots [list 0 [$block findInst u_clock.u_test_mux]]
+}
 foreach group {1 2 3} {
   lappend roots $group [$block findInst "u_clock.g_group\\\[$group\\\].u_group_mux"]
 }
 set walked {}
+set taps {}
+set means {}
 foreach {group driver} $roots {
   set late {}
   set early {}
@@ -75,13 +80,14 @@ foreach {group driver} $roots {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    set tap [regexp {^(sram|retime|lockup)_clock_} [$net getName]]
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
         continue
       }
       set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|ICG|INV|HB)} $master]} {
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|ICG|INV|CKINV|HB)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -89,7 +95,7 @@ foreach {group driver} $roots {
         }
         continue
       }
-      if {[regexp {^AO22} $master]} {
+      if {[regexp {^AO22} [$master getName]]} {
         continue
       }
       set max_time [core_arrival $pin max]
@@ -98,21 +104,48 @@ foreach {group driver} $roots {
         puts "Clock pin without arrival: [$pin getName]"
         continue
       }
-      lappend late $max_time
-      lappend early $min_time
-      if {[[$inst getMaster] isBlock]} {
-        dict set sram [$inst getName] [list $group [lindex $early end] [lindex $late end]]
+      if {[$master isBlock]} {
+        dict set sram [$inst getName] [list $group $min_time $max_time]
+      } elseif {$tap} {
+        lappend taps [list [$inst getName] $min_time $max_time]
+      } else {
+        lappend late $max_time
+        lappend early $min_time
       }
     }
   }
   set count [llength $late]
   dict set group_early $group $early
-  puts [format "Group %d: %d sinks, SS late %.1f to %.1f ps (mean %.1f, skew %.1f), FF early %.1f to %.1f ps (mean %.1f, skew %.1f)" \
+  set slow_mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+  set fast_mean [expr {[tcl::mathop::+ {*}$early] / $count}]
+  dict set means $group [list $fast_mean $slow_mean]
+  puts [format "Group %d: %d registers, SS late %.1f to %.1f ps (mean %.1f, skew %.1f), FF early %.1f to %.1f ps (mean %.1f, skew %.1f)" \
     $group $count \
-    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [expr {[tcl::mathop::+ {*}$late] / $count}] \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $slow_mean \
     [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
-    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [expr {[tcl::mathop::+ {*}$early] / $count}] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $fast_mean \
     [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+}
+
+# Spread of the group means, and the taps against the group 0 mean
+set fast_means [lmap {group mean} $means {lindex $mean 0}]
+set slow_means [lmap {group mean} $means {lindex $mean 1}]
+puts [format "Clock group means spread %.1f ps at FF (target 10), %.1f ps at SS (target 20)" \
+  [expr {[tcl::mathfunc::max {*}$fast_means] - [tcl::mathfunc::min {*}$fast_means]}] \
+  [expr {[tcl::mathfunc::max {*}$slow_means] - [tcl::mathfunc::min {*}$slow_means]}]]
+lassign [dict get $means 0] fast0 slow0
+set worst_tap ""
+foreach tap $taps {
+  lassign $tap name fast slow
+  set offset [expr {max(abs($fast - $fast0), abs($slow - $slow0))}]
+  if {$worst_tap eq "" || $offset > [lindex $worst_tap 1]} {
+    set worst_tap [list $name $offset $fast $slow]
+  }
+}
+if {$worst_tap ne ""} {
+  lassign $worst_tap name offset fast slow
+  puts [format "Clock taps: %d retiming flops and lockup latches, furthest from the group 0 mean %s, %.1f ps (FF %.1f, SS %.1f; target 50)" \
+    [llength $taps] $name $offset [expr {$fast - $fast0}] [expr {$slow - $slow0}]]
 }
 
 # SRAM clock pins against their bank registers at FF

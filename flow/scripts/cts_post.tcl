@@ -1,4 +1,4 @@
-# Clock taps for the SRAMs and the scan retiming flops, then setup and hold repair
+# Clock taps, group balance, clock pin slew and chain order, then repair
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -17,8 +17,74 @@ proc arrival_min {pin_name} {
   return [expr {$arrival * 1e-12}]
 }
 
+proc arrival_max {pin_name} {
+  set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
+  if {$arrival eq ""} {
+    return ""
+  }
+  return [expr {$arrival * 1e-12}]
+}
+
+# Register and macro clock pins below a clock net, through the tree's
+# buffers, inverters and clock gates. The taps of the SRAMs, retiming flops
+# and lockup latches are left out.
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[regexp {^(sram|retime|lockup)_clock_} [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|ICG|INV|CKINV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![$master isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks side} {
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set time [expr {$side eq "min" ? [arrival_min [$iterm getName]] : [arrival_max [$iterm getName]]}]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 926 "No clock arrival at [llength $sinks] sinks."
+  }
+  return [expr {$total / $count}]
+}
+
+# Group roots: the group 0 root buffer and the three group muxes
+set group_roots [dict create 0 [$block findNet group0_clk]]
+for {set group 1} {$group < 4} {incr group} {
+  dict set group_roots $group [[[$block findInst "u_clock.g_group\\\[$group\\\].u_group_mux"] findITerm Y] getNet]
+}
+dict for {group net} $group_roots {
+  if {$net eq "NULL"} {
+    utl::error FLW 927 "No root net for group $group."
+  }
+}
+
 # Clock taps
-# Each SRAM and each scan retiming flop gets a clock buffer of its own beside
+# Each SRAM, scan retiming flop and lockup latch gets a clock buffer of its own beside
 # its clock pin, fed from a buffer output of its old group tree, so that the
 # pin is ahead of the registers that drive its inputs at FF by the given
 # advance. For a macro that is its 55 ps hold with its derate and 10 ps for
@@ -30,7 +96,7 @@ proc arrival_min {pin_name} {
 set ::tap_buffer_delay 20e-12
 set ::tap_wire_delay 0.3e-12
 
-proc hang_on_tap {name pin_name root advance prefix index} {
+proc hang_on_tap {name pin_name root advance prefix index {reference ""}} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set pin [$inst findITerm $pin_name]
@@ -69,6 +135,9 @@ proc hang_on_tap {name pin_name root advance prefix index} {
       }
     }
   }
+  if {$reference ne ""} {
+    set times [list $reference]
+  }
   if {![llength $times]} {
     utl::error FLW 923 "No register drives the inputs of $name."
   }
@@ -94,7 +163,7 @@ proc hang_on_tap {name pin_name root advance prefix index} {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    if {[string match sram_clock_* [$net getName]] || [string match retime_clock_* [$net getName]]} {
+    if {[regexp {^(sram|retime|lockup)_clock_} [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -142,17 +211,31 @@ proc hang_on_tap {name pin_name root advance prefix index} {
   return [list $pin_name [$net getName] $time $mean [llength $times] $distance]
 }
 
+# Chain order by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 set taps {}
 dict for {name root} $::sram_clock_nets {
   dict set taps $name [hang_on_tap $name clk $root 70e-12 sram_clock [dict size $taps]]
 }
 
 # A retiming flop captures the tail of a chain on the undelayed clock. Its
-# tap is 30 ps ahead of that tail flop, for the flop's hold time and the
-# hold uncertainty, so that hold repair starts from a small miss at most.
+# tap is 10 ps ahead of that tail flop at FF, for its hold time. Run 9 set
+# 30 ps, and the taps came 30 to 160 ps ahead of the group mean at SS.
 set index 0
 dict for {name root} $::retime_clock_nets {
-  dict set taps $name [hang_on_tap $name CLK $root 30e-12 retime_clock $index]
+  dict set taps $name [hang_on_tap $name CLK $root 10e-12 retime_clock $index]
+  incr index
+}
+
+# A lockup latch closes on the rising edge while scan_in, timed from the
+# mean arrival, may change right after it. Its tap is 20 ps ahead of the
+# group 0 mean at FF, which leaves its port skew inside 50 ps at SS.
+set group0_mean [mean_arrival [clock_sinks [dict get $group_roots 0]] min]
+set index 0
+dict for {name root} $::lockup_clock_nets {
+  dict set taps $name [hang_on_tap $name CLK $root 20e-12 lockup_clock $index $group0_mean]
   incr index
 }
 detailed_placement
@@ -163,7 +246,187 @@ dict for {name tap} $taps {
   puts [format "Clock tap %s: %s, %.1f ps at the tap, %.1f ps at the pin at FF, %.1f ps ahead of its %d input registers, %.1f um away" \
     $name $net [expr {$time * 1e12}] [expr {$at_pin * 1e12}] [expr {($mean - $at_pin) * 1e12}] $count $distance]
 }
+
+set group_sinks [dict create]
+dict for {group net} $group_roots {
+  dict set group_sinks $group [clock_sinks $net]
+}
+
+# Clock pin slew
+# sign-off holds clock pins to 60 ps at TT. Leaves of 20 to 40 sinks on a
+# BUFx12 or an ICGx2 reached 95 ps there (run 8), so each tree driver whose
+# sinks see more than 50 ps at SS with placement parasitics is upsized. In
+# run 10, eight BUFx24 leaves of 8 to 13 sinks still reached 94 ps at SS:
+# their sinks lie far apart, and the wire sets the slew. Such a leaf is split
+# in two halves along its longer side, each behind a BUFx12 at its centre.
+set larger [dict create \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+
+proc split_leaf {net index} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return 0
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] side {0 1} {
+    set buffer [odb::dbInst_create $block $master "clock_split_${index}_$side"]
+    set branch [odb::dbNet_create $block "clock_split_${index}_$side"]
+    $branch setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach entry $part {
+      set iterm [lindex $entry 0]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+  }
+  return 1
+}
+
+set split_index 0
+for {set round 0} {$round < 6} {incr round} {
+  set resized 0
+  set split 0
+  set worst 0.0
+  set drivers [dict create]
+  dict for {group sinks} $group_sinks {
+    foreach iterm $sinks {
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max_rise]
+      if {$slew eq "" || $slew <= 50.0} {
+        continue
+      }
+      set worst [expr {max($worst, $slew)}]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] $driver
+      }
+    }
+  }
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pins [llength [[$driver getNet] getITerms]]
+    if {[dict exists $larger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+      incr resized
+    } elseif {[split_leaf [$driver getNet] $split_index]} {
+      puts "Clock slew over 50 ps at SS: $name ($master), $pins pins, split"
+      incr split_index
+      incr split
+    } else {
+      puts "Clock slew over 50 ps at SS: $name ($master), $pins pins, left"
+    }
+  }
+  puts [format "Clock slew round %d: %d drivers over 50 ps at SS (worst %.1f ps), %d upsized, %d split" \
+    $round [dict size $drivers] $worst $resized $split]
+  if {$resized == 0 && $split == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Group balance
+# The four group trees are built apart, so their mean arrivals differ (55 ps
+# at SS in run 9), and every path between groups then needs hold delay. The
+# early groups get buffers at their roots, beside the group muxes. A root
+# buffer drives the whole group, so its delay differs from group to group:
+# in run 10 one buffer added 13 to 16 ps at FF against the 9 ps assumed, and
+# the SS means ended 32 ps apart. Buffers now go in one at a time a group,
+# each only while the gap at FF and at SS is over 60% of that group's last
+# measured step, so that no group passes the latest by more than half a step.
+proc delay_root {net index} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clock_balance_$index"]
+  set delayed [odb::dbNet_create $block "clock_balance_$index"]
+  $delayed setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $delayed
+}
+
+proc group_means {group_sinks} {
+  set means [dict create]
+  dict for {group sinks} $group_sinks {
+    dict set means $group [list [mean_arrival $sinks min] [mean_arrival $sinks max]]
+  }
+  return $means
+}
+proc report_groups {title means} {
+  dict for {group mean} $means {
+    lassign $mean fast slow
+    puts [format "%s: group %d mean %.1f ps at FF, %.1f ps at SS" $title $group [expr {$fast * 1e12}] [expr {$slow * 1e12}]]
+  }
+}
+
+set means [group_means $group_sinks]
+report_groups "Tree" $means
+set steps [dict create]
+dict for {group mean} $means {
+  dict set steps $group [list 14e-12 40e-12]
+}
+set balance_index 0
+for {set round 0} {$round < 6} {incr round} {
+  set target_fast [tcl::mathfunc::max {*}[lmap {group mean} $means {lindex $mean 0}]]
+  set target_slow [tcl::mathfunc::max {*}[lmap {group mean} $means {lindex $mean 1}]]
+  set delayed {}
+  dict for {group mean} $means {
+    lassign $mean fast slow
+    lassign [dict get $steps $group] step_fast step_slow
+    if {$target_fast - $fast > 0.6 * $step_fast && $target_slow - $slow > 0.6 * $step_slow} {
+      dict set group_roots $group [delay_root [dict get $group_roots $group] $balance_index]
+      incr balance_index
+      lappend delayed $group
+    }
+  }
+  if {![llength $delayed]} {
+    break
+  }
+  estimate_parasitics -placement
+  set before $means
+  set means [group_means $group_sinks]
+  foreach group $delayed {
+    lassign [dict get $before $group] fast_before slow_before
+    lassign [dict get $means $group] fast slow
+    dict set steps $group [list [expr {max(2e-12, $fast - $fast_before)}] [expr {max(5e-12, $slow - $slow_before)}]]
+  }
+  report_groups "Balance round $round, groups $delayed delayed" $means
+}
+
+detailed_placement
 estimate_parasitics -placement
+report_groups "Balanced" [group_means $group_sinks]
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
@@ -176,11 +439,7 @@ estimate_parasitics -placement
 # iterations, but needs 5 to 40 s an iteration at this size (run 8), so it
 # is cut off at 150 iterations.
 repair_timing_helper -setup -max_iterations 150
-# In run 9 hold repair reached the default cap of 20% of the instances
-# (RSZ-0060 at 11,477 buffers) and stopped the step, so the cap is raised.
-# That many buffers break the 8% hold-buffer target, which the tree itself
-# must bring down.
-repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

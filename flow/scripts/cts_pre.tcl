@@ -30,6 +30,25 @@ if {[dict size $::sram_clock_nets] != 12} {
 }
 puts "Took [dict size $::sram_clock_nets] SRAM clock pins off the group nets."
 
+# Lockup latches off the undelayed net
+# They take scan_in from the east edge and sit at the chain heads of groups
+# 1 to 3. On a long leaf of the group 0 tree they came 108 ps after the
+# core_clk mean (run 8), so they get taps of their own below, like the
+# retiming flops.
+set ::lockup_clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  dict set ::lockup_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+if {[dict size $::lockup_clock_nets] != 12} {
+  utl::error FLW 925 "Found [dict size $::lockup_clock_nets] lockup latches, expected 12."
+}
+puts "Took [dict size $::lockup_clock_nets] lockup latch clock pins off the undelayed net."
+
 # Retiming flops off the undelayed net
 # They sit at the chain tails all over the core, so the tree builder gave
 # them long leaves of the group 0 tree (111 ps slew, 67 ps behind the group 3
@@ -48,3 +67,34 @@ if {[dict size $::retime_clock_nets] != 12} {
   utl::error FLW 921 "Found [dict size $::retime_clock_nets] scan retiming flops, expected 12."
 }
 puts "Took [dict size $::retime_clock_nets] retiming flop clock pins off the undelayed net."
+
+# Group 0 root
+# The test clock mux output feeds the three group muxes and group 0. A root
+# buffer beside the mux takes group 0's sinks, so the group muxes hang on a
+# short net at the clock entry rather than on leaves of the group 0 tree
+# (run 9: groups 1 to 3 sat below 7 to 10 levels of it), and the four group
+# trees start from one point.
+set block [ord::get_db_block]
+set test_mux [$block findInst u_clock.u_test_mux]
+set base_net [[$test_mux findITerm Y] getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] u_clock_group0_root]
+set group0_net [odb::dbNet_create $block group0_clk]
+$group0_net setSigType CLOCK
+set moved 0
+foreach iterm [$base_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[string match {u_clock.g_group*u_group_mux} [[$iterm getInst] getName]]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $group0_net
+  incr moved
+}
+[$root_buffer findITerm A] connect $base_net
+[$root_buffer findITerm Y] connect $group0_net
+lassign [$test_mux getLocation] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+puts "Moved $moved group 0 clock pins behind u_clock_group0_root."
