@@ -9,6 +9,15 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift: scan_en is high, which also sends groups 1 to 3 through the delay lines
 set_case_analysis 1 [get_ports scan_en]
 
+# Stagger group clocks
+# Groups 1 to 3 take scan_clk through their delay lines in shift. Each gets a
+# clock of its own at its group mux, so that the scan ports are timed against
+# the undelayed registers alone. The delay lines stay in the clocks' latency.
+for {set group 1} {$group < 4} {incr group} {
+  create_generated_clock -name scan_clk_g$group -source [get_ports scan_clk] -divide_by 1 \
+    -combinational [get_pins u_clock.g_group\[$group\].u_group_mux/Y]
+}
+
 source $sdc_dir/dcu_test_ports.sdc
 
 # Scan flop data pins
