@@ -62,6 +62,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(DCU_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DCU_FLOW)/scripts/grt_post.tcl
 
 # Reports

@@ -66,7 +66,7 @@ place: $(FLOW_RESULTS)/physical_inputs.stamp
 	$(ORFS) place
 
 # The clock tree hooks are not tracked by ORFS either, so a change to them
-# starts the tree again, and a change to the global route hook the routing.
+# starts the tree again, and a change to the global route hooks the routing.
 CLOCK_INPUTS = $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,cts_pre cts_post scan_reorder)
 
 $(FLOW_RESULTS)/clock_inputs.stamp: $(CLOCK_INPUTS)
@@ -74,7 +74,7 @@ $(FLOW_RESULTS)/clock_inputs.stamp: $(CLOCK_INPUTS)
 	mkdir -p $(FLOW_RESULTS)
 	touch $@
 
-$(FLOW_RESULTS)/route_inputs.stamp: $(DCU_ROOT)/flow/scripts/grt_post.tcl
+$(FLOW_RESULTS)/route_inputs.stamp: $(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,grt_pre grt_post)
 	$(ORFS) clean_route clean_finish
 	mkdir -p $(FLOW_RESULTS)
 	touch $@
