@@ -31,8 +31,8 @@ set_false_path -to $scan_data
 # Clock gate enables
 # scan_en drives the SE pin of every clock gate, and a gate with SE high
 # passes the clock whatever ENA is, so ENA is not sampled in shift. Enables
-# that come from another stagger group would otherwise ask for up to 1.5 ns
-# of hold. SE itself is constant here and timed in capture.
+# that come from another stagger group would otherwise ask for up to 2.3 ns
+# of hold at SS. SE itself is constant here and timed in capture.
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
 set_false_path -to $gate_enables
 
