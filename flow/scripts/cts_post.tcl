@@ -351,15 +351,16 @@ for {set round 0} {$round < 6} {incr round} {
 # The four group trees are built apart, so their mean arrivals differ (55 ps
 # at SS in run 9), and every path between groups then needs hold delay. The
 # early groups get buffers at their roots, beside the group muxes. A root
-# buffer drives the whole group, so its delay differs from group to group:
-# in run 10 one buffer added 13 to 16 ps at FF against the 9 ps assumed, and
-# the SS means ended 32 ps apart. Buffers now go in one at a time a group,
-# each only while the gap at FF and at SS is over 60% of that group's last
-# measured step, so that no group passes the latest by more than half a step.
-proc delay_root {net index} {
+# buffer drives a whole group, so its delay differs from group to group and
+# between the corners in another ratio than the trees' (in run 10 a BUFx4
+# added 13 to 16 ps at FF and about 27 ps at SS, where the trees differ by a
+# factor of three). So each buffer is tried in three sizes, and kept in the
+# size that brings the spread of the means closest to the targets, 10 ps at
+# FF and 20 ps at SS, or taken out again if none does.
+proc delay_root {net index master} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clock_balance_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_balance_$index"]
   set delayed [odb::dbNet_create $block "clock_balance_$index"]
   $delayed setSigType CLOCK
   foreach iterm [$net getITerms] {
@@ -376,6 +377,18 @@ proc delay_root {net index} {
   return $delayed
 }
 
+proc undo_root {net delayed} {
+  set buffer [[$delayed getFirstOutput] getInst]
+  foreach iterm [$delayed getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+}
+
 proc group_means {group_sinks} {
   set means [dict create]
   dict for {group sinks} $group_sinks {
@@ -390,38 +403,50 @@ proc report_groups {title means} {
   }
 }
 
+# Spread of the means against the targets, as the larger of the two ratios
+proc balance_cost {means} {
+  set fast [lmap {group mean} $means {lindex $mean 0}]
+  set slow [lmap {group mean} $means {lindex $mean 1}]
+  return [expr {max(([tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]) / 10e-12, \
+                    ([tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]) / 20e-12)}]
+}
+
 set means [group_means $group_sinks]
 report_groups "Tree" $means
-set steps [dict create]
-dict for {group mean} $means {
-  dict set steps $group [list 14e-12 40e-12]
-}
+set cost [balance_cost $means]
 set balance_index 0
-for {set round 0} {$round < 6} {incr round} {
-  set target_fast [tcl::mathfunc::max {*}[lmap {group mean} $means {lindex $mean 0}]]
-  set target_slow [tcl::mathfunc::max {*}[lmap {group mean} $means {lindex $mean 1}]]
-  set delayed {}
-  dict for {group mean} $means {
-    lassign $mean fast slow
-    lassign [dict get $steps $group] step_fast step_slow
-    if {$target_fast - $fast > 0.6 * $step_fast && $target_slow - $slow > 0.6 * $step_slow} {
-      dict set group_roots $group [delay_root [dict get $group_roots $group] $balance_index]
+for {set round 0} {$round < 6 && $cost > 1.0} {incr round} {
+  set target [tcl::mathfunc::max {*}[lmap {group mean} $means {lindex $mean 0}]]
+  set kept 0
+  foreach group [dict keys $means] {
+    if {[lindex [dict get $means $group] 0] >= $target - 2e-12} {
+      continue
+    }
+    set net [dict get $group_roots $group]
+    set best ""
+    foreach master {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+      set delayed [delay_root $net $balance_index $master]
+      estimate_parasitics -placement
+      set trial [group_means $group_sinks]
+      set trial_cost [balance_cost $trial]
+      undo_root $net $delayed
+      if {$trial_cost < $cost && ($best eq "" || $trial_cost < [lindex $best 1])} {
+        set best [list $master $trial_cost]
+      }
+    }
+    if {$best ne ""} {
+      lassign $best master cost
+      dict set group_roots $group [delay_root $net $balance_index $master]
       incr balance_index
-      lappend delayed $group
+      incr kept
+      estimate_parasitics -placement
+      set means [group_means $group_sinks]
+      report_groups [format "Balance round %d, group %d behind a %s (spread %.2f of the targets)" $round $group $master $cost] $means
     }
   }
-  if {![llength $delayed]} {
+  if {$kept == 0} {
     break
   }
-  estimate_parasitics -placement
-  set before $means
-  set means [group_means $group_sinks]
-  foreach group $delayed {
-    lassign [dict get $before $group] fast_before slow_before
-    lassign [dict get $means $group] fast slow
-    dict set steps $group [list [expr {max(2e-12, $fast - $fast_before)}] [expr {max(5e-12, $slow - $slow_before)}]]
-  }
-  report_groups "Balance round $round, groups $delayed delayed" $means
 }
 
 detailed_placement
