@@ -6,7 +6,7 @@ THREADS ?= 8
 PLACE_ODB ?= build/flow/results/asap7/dcu/base/3_place.odb
 OPENROAD_PY = openroad -no_init -no_splash -exit -python
 
-.PHONY: all bench model xcheck xcheck-bad cells-check cells-check-bad checks checks-bad ci signoff clean
+.PHONY: all bench model cp-proof cp-proof-bad fence-bad xcheck xcheck-bad cells-check cells-check-bad checks checks-bad ci signoff clean
 
 all: place
 
@@ -21,6 +21,32 @@ bench:
 # Protocol models, outside CI
 model:
 	bash model/murphi/run.sh
+
+# Proof that mutant 104 (the zero test of dcu_cp's older-snoop count stuck
+# at 0) changes no output, and the same proof failing on a real change,
+# without its rule on pops and on a window that breaks that rule
+cp-proof:
+	bash model/proof/run.sh
+
+cp-proof-bad:
+	mkdir -p build/verify
+	for variant in PROOF_CHANGE=stuck1 PROOF_POPS=free PROOF_WINDOW=unblocked; do \
+		log=build/verify/cp_proof_$${variant#*=}.log; \
+		if env $$variant bash model/proof/run.sh > $$log; then \
+			echo "proof passed with $$variant"; exit 1; fi; \
+		cat $$log; \
+		grep -q counterexample $$log || { echo "no counterexample with $$variant"; exit 1; }; \
+	done
+
+# Bench runs on RTL whose fence completes before its poison invalidations
+# are sent, which the owed-set checks must fail
+fence-bad:
+	bash tests/cases/fence_bad/make_bad.sh build/verify/fence_bad/copy
+	if BENCH_RTL_ROOT=build/verify/fence_bad/copy BENCH_OUT=build/verify/fence_bad/bench bash tb/run.sh \
+		"+test=random +seed=1" "+test=random +seed=3" > build/verify/fence_bad/bench.log; then \
+		echo "bench passed RTL whose fence completes early"; exit 1; fi
+	cat build/verify/fence_bad/bench.log
+	grep -q "owed to the fence, not acknowledged\|appeared after the response of the fence" build/verify/fence_bad/bench.log
 
 # Four-state reset check in Icarus, and the same on RTL with a reset removed
 xcheck:

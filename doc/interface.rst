@@ -422,6 +422,57 @@ Meeting cases
    * - Reset in mid-traffic
      - Everything in flight is lost, including acknowledges owed. The clusters reset with the unit.
 
+Checking at the ports
+---------------------
+
+The testbench judges the unit from its ports alone. Two of its rules need
+more than the handshakes, so we give them here.
+
+Owed invalidations
+~~~~~~~~~~~~~~~~~~
+
+An invalidation of line L can only come from an in-window snoop of L or from a
+fill of L's set, through a lookup, an eviction or a poisoned fill. The bench
+takes an invalidation as owed to a fence when every such snoop and fill
+accepted before the invalidation appeared was accepted no later than the cycle
+after the fence's handshake. Every invalidation still unacknowledged at the
+handshake is owed as well. When the fence responds, every owed invalidation
+must have appeared and been acknowledged by each cluster in its mask, and an
+invalidation that would have been owed to a fence that has already responded
+fails the run.
+
+For example, take a fence accepted in cycle 100 and a snoop of L accepted in
+cycle 98. An invalidation of L that appears in cycle 109 is owed to the fence,
+unless a snoop of L or a fill of L's set was accepted between cycle 102 and
+cycle 109. Where that happens the bench cannot tell which of them caused the
+invalidation, so it does not count it.
+
+Invalidation masks
+~~~~~~~~~~~~~~~~~~
+
+A mask is the sharer set that its lookup finds, so it depends on the order in
+which the bank ran the earlier lookups of the set. When a snoop and a fill of
+one set wait together that order is free (see `Meeting cases`_), and the ports
+do not show it. With evictions, the order also decides which way a fill takes
+and so which line a later fill evicts. Under random traffic the exact masks
+therefore do not follow from the port events, and the random runs check these
+bounds:
+
+* every cluster in a mask has had a fill of the line accepted;
+* every invalidation has a snoop or fill of its line, or a fill of its set,
+  that has not yet been counted as the cause of another;
+* when a fence responds, no cluster holds or is installing a copy older than
+  the last write accepted by the cycle after the fence's handshake, so every
+  cluster that held the line then has been in a mask that it took.
+
+Exact masks are checked where the traffic fixes the order. The directed,
+overtaking and overflow runs compare with the reference model's cases, which
+give the free choices as optional clusters or an unordered invalidation. The
+workload, burst, banks, reset and shift runs, and the latency run apart from
+its four evictions with a fixed expectation, use a predictor that knows no
+evictions and leaves a cluster optional only where a fill and a snoop of its
+line are accepted within 16 cycles of each other.
+
 Test
 ----
 
@@ -436,13 +487,26 @@ disabled whenever ``test_mode`` and ``scan_en`` are both high.
 The tester must follow this protocol:
 
 * ``test_mode`` is set before the first shift and held through the test.
-* ``scan_clk`` is held low for one full period (5 ns) before and after each
+* ``scan_clk`` runs at 5 ns with a 50% duty cycle, so each pulse is high for
+  2.5 ns. The stagger of group 3 (up to 2.4 ns at SS) must fit in that phase.
+* ``core_rst_n`` stays high while ``scan_clk`` pulses. A reset in test mode is
+  applied and released only while ``scan_clk`` is held low.
+* ``scan_clk`` is held low for two full periods (10 ns) before and after each
   capture pulse.
 * ``scan_en`` changes only while ``scan_clk`` is held low, no earlier than
-  2.5 ns after the last falling edge of ``scan_clk`` and no later than 1.0 ns
-  before the next rising edge. The delayed copies of ``scan_clk`` are then all
-  low, so no group sees an extra or a short edge when its clock select
-  switches.
+  3.0 ns after the last falling edge of ``scan_clk`` and no later than 4.0 ns
+  before the next rising edge.
+
+The early limit comes from the stagger. A change of ``scan_en`` switches the
+clock select of every group mux, and it must do so while all delayed copies of
+``scan_clk`` are low, or a group sees an extra or a short edge. The group 3
+clock reaches its mux up to 2.4 ns late at the slow corner, so it stays high
+until about 4.9 ns after the undelayed rise, 2.4 ns after the undelayed fall.
+A change 2.5 ns after the fall would leave only about 50 ps before the group 3
+mux switches. The late limit comes from the constraints, which let
+``scan_en`` arrive 1.0 ns after a ``scan_clk`` edge and so give it 4.0 ns to
+reach every SE pin and group mux before the next edge. The two dead periods
+leave a window of 3.0 ns for each change.
 
 There are 16 chains, four in each group. The chain and group definition is
 written by the flow with the netlist.

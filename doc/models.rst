@@ -8,8 +8,8 @@ time. The pipeline model follows one directory bank cycle by cycle, with its
 queues, macros, write-back buffers, tracker, output stage, acknowledge counts
 and fence phases, and with only the stalls that the specification states.
 Both are checked with rumur by ``make model`` (``model/murphi/run.sh``),
-outside CI. A run takes about 20 minutes on two threads, most of it spent
-compiling the generated checkers and checking the pipeline model.
+outside CI. A run takes about 13 minutes on two threads (see Runs), most of
+it spent compiling the generated checkers and checking the two models.
 ``MODEL_THREADS`` sets the thread count (four by default) and ``MODEL_WORK``
 the folder for the generated files.
 
@@ -17,7 +17,7 @@ The models stop at the smallest size at which requests collide. Each keeps
 the fixes of the design review as constants, and ``run.sh`` switches every
 fix off once in a copy of the model and requires the checker to fail with the
 expected property, so each fix is seen to matter and each check is seen to
-fail. One copy does not fail at present (see Review cases).
+fail.
 
 Properties
 ----------
@@ -116,7 +116,8 @@ holds the snoop input FIFO with its registered ready, the match register, the
 bank queue, the scheduler with the set hazard, the forced write-back and the
 result-slot rule, two tag macros of one way each and the sharer macro with
 their arrays and one-row write-back buffers, the round-robin victim pointer,
-the result queue, the tracker with poison and retirement, the output arbiter,
+the result queue, the tracker with poison and retirement, the fill-lookup
+queue and the bank's fill holding register, the output arbiter,
 buffer and register with ``inv_ready`` as load enable, the outstanding counts
 with the registered ``inv_ack``, and the fence phases A to E.
 
@@ -128,11 +129,18 @@ for the bank queue, with its tracker compare, only when the queue has room, so
 it reaches the scheduler three cycles after its handshake at the earliest.
 Phase A waits for the match register.
 
+A fill takes its tracker entry at its handshake and enters the fill-lookup
+queue. The oldest queued fill moves into the bank's holding register in a
+later cycle in which that register is empty or its fill starts, and the
+snoops of its set then queued and not starting are marked to go first. Its
+lookup starts in cycle 2 at the earliest, as in ``dcu_tracker`` and
+``dcu_bank``, and later while the bank is busy.
+
 The match register was added to the model with the specification change that
-introduced it. It raised the state count from 4,131,193 to 6,917,890. We now
-also clear the stale marks of the clusters' copies once the last fence has
-responded, because no check reads them after that, which brings the count to
-6,695,680.
+introduced it. It raised the state count from 4,131,193 to 6,917,890, and
+clearing the stale marks of the clusters' copies once the last fence has
+responded, which no check reads after that, brought it to 6,695,680. The
+fill-lookup queue and the holding register raised it to 7,724,035.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +153,10 @@ responded, because no check reads them after that, which brings the count to
      - one, 2 sets of 2 ways, lines 0 to 2 in set 0 and line 3 in set 1
    * - Snoop input FIFO, bank queue, result queue, output buffer
      - 2 entries each
-   * - Match register
-     - 1 entry
-   * - Tracker
-     - 2 entries
+   * - Match register, fill holding register
+     - 1 entry each
+   * - Tracker, fill-lookup queue
+     - 2 entries each
    * - Outstanding limit
      - 1 per cluster, standing for 255
    * - Start states
@@ -166,19 +174,56 @@ is done, oldest entry first, and the data arrives in that cycle.
 
 The model leaves out the second snoop channel and its same-cycle push, window
 ranges and window writes (every snoop hits a window and matching is never
-blocked), the other three banks and the arbitration among them, three lookups
-in flight (with two sets the set hazard allows two, and the result queue has
-two entries against the RTL's four), cluster evictions, a fill window that
-ends before the lookup is done (this only hands the data over sooner), reset
-and the sweep, and every command but the fence.
+blocked), the other three banks and the arbitration among them and in front
+of the fill-lookup queue, three lookups in flight (with two sets the set
+hazard allows two, and the result queue has two entries against the RTL's
+four), the snoop and fill alternation of the scheduler (its pick is free
+instead), cluster evictions, a fill window that ends before the lookup is
+done (this only hands the data over sooner), ``fill_ready`` falling on a full
+fill-lookup queue, reset and the sweep, and every command but the fence.
 
 Two limits come from the sizes. With three snoops the bank queue and the match
 register can hold all of them, so no snoop ever waits in the input FIFO behind
 a blocked match register, and the registered ready never falls because of
 back-pressure. That takes a fourth snoop, and a budget with four snoops was
-not run. A fill's lookup can start in the cycle after its handshake, one cycle
-sooner than the fill-lookup queue of the specification allows, because the
-model has no such queue.
+not run. With two fills at most, a fill waits in the fill-lookup queue only
+behind one held fill.
+
+Proof of the surviving mutant
+-----------------------------
+
+Sign-off's mutant run leaves one survivor, mutant 104: the zero test of the
+older-snoop count in ``dcu_cp`` (``older_last[ch] == 2'd0``) stuck at 0. The
+count then wraps from 0 to 3 when its channel is popped in a cycle in which
+the count is already zero. The count is read only while a window write is
+waiting, and in that state a count of zero blocks its channel (Clarkston-DCU
+specification, Snoop pipeline), so the window cannot pop it. For other
+packets the count is unused, and the next packet loads it afresh. Sign-off's
+own equivalence check does not decide the mutant within its time, so we prove
+it here.
+
+``make cp-proof`` (``model/proof/run.sh``) runs two proofs with SymbiYosys and
+ABC's PDR engine, on the RTL with the functional cell models of
+``tb/kit_cells.sv``:
+
+#. ``dcu_window`` never pops a channel that ``dispatch_block`` blocks, for any
+   inputs and state.
+#. With ``scan_en`` low, and that rule as the one assumption on the inputs,
+   ``dcu_cp`` and a copy with the zero test stuck at 0 drive the same value
+   on every output in every reachable state. Both copies start from all zeros
+   and share every input, reset included.
+
+In ``dcu`` the ``head_pop`` that ``dcu_cp`` sees is the output of
+``dcu_window``, and the ``dispatch_block`` that ``dcu_window`` sees is the
+output of ``dcu_cp``, so the first proof discharges the assumption of the
+second. The proof does not cover ``scan_en`` high, where the clock gates open
+and the packet registers load from the port in every cycle, and the unit's
+state is scan data anyway.
+
+``make cp-proof-bad`` runs the script three more times and needs a
+counterexample from each: with the zero test stuck at 1, without the pop rule,
+and on a copy of ``dcu_window`` whose pop ignores the block. On this machine
+``make cp-proof`` took 4 s and ``make cp-proof-bad`` 10 s.
 
 Decisions taken in the models
 -----------------------------
@@ -251,16 +296,21 @@ trace, empty directory:
 
 1. Cycle 0: snoop of line 0 accepted. It moves into the match register in
    cycle 1.
-2. Cycle 2: fill of line 0 for cluster 0 accepted. The snoop leaves its match
-   register in the same cycle and is compared before the fill's entry exists.
-3. Cycle 3: both lookups may start and the scheduler takes the fill, which
-   adds cluster 0.
-4. Cycle 8: the snoop's lookup starts after the fill's rows are written. It
+2. Cycle 1: fill of line 3, in set 1, for cluster 0 accepted.
+3. Cycle 2: fill of line 0 for cluster 0 accepted. The snoop leaves its match
+   register for the bank queue in the same cycle and is compared before the
+   fill's entry exists.
+4. Cycle 3: the fill of line 3 starts its lookup, so the snoop waits, and the
+   fill of line 0 moves into the holding register.
+5. Cycle 4: the snoop and the fill of line 0 can both start, and the
+   scheduler takes the fill, which adds cluster 0.
+6. Cycle 9: the snoop's lookup starts once the fill's rows are written. It
    hits, clears cluster 0 and sends its invalidation, which reaches cluster 0
-   in cycle 13 while its fill is still in flight, so the cluster keeps the fill.
-5. Cycle 13: the fill window ends and the unpoisoned entry retires. Cluster 0
-   holds line 0 and the directory does not list it, so a later write would not
-   reach it.
+   in cycle 13 while its fill is still in flight, so the cluster keeps the
+   fill.
+7. Cycle 13: the fill window ends and the unpoisoned entry retires. Cluster 0
+   holds line 0 and the directory does not list it, so a later write would
+   not reach it.
 
 The rule in the specification (Clarkston-DCU specification, Directory banks),
 that a fill waits until the snoops of its set that were queued when it reached
@@ -279,13 +329,13 @@ Pipeline trace, empty directory:
 1. Cycle 0: snoop of line 0, fill of line 0 for cluster 0 and a fence accepted
    together. The snoop leaves its match register and poisons the fill in
    cycle 2.
-2. Cycles 1 to 10: the fill is looked up first, the snoop waits on the set
+2. Cycles 2 to 11: the fill is looked up first, the snoop waits on the set
    hazard, and its invalidation to cluster 0 enters the output register in
-   cycle 10, putting cluster 0 at its limit.
-3. Cycle 11: the fill window ends and the poisoned head is granted. Its
+   cycle 11, putting cluster 0 at its limit.
+3. Cycle 12: the fill window ends and the poisoned head is granted. Its
    invalidation is held at the limit and goes into the output buffer, and
    phase A ends in the same cycle, so the snapshot P no longer holds the entry.
-4. Cycles 12 to 14: phase C passes at once, cluster 0 owes only the snoop
+4. Cycles 13 to 15: phase C passes at once, cluster 0 owes only the snoop
    invalidation, acknowledges it, and the fence responds while the poison
    invalidation is only entering the register.
 
@@ -301,7 +351,7 @@ Review cases
 
 Each fix from the Clarkston-DCU design review is switched off once, and the
 checker must fail. The traces below are the checker's, shortened, from the
-run with the match register.
+run under Runs.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +376,15 @@ run with the match register.
      - Message model. Cluster 1 fills line 1, a write to line 1 is accepted,
        then a fence. The snoop is compared while the fill waits in its input
        register and poisons nothing, its lookup misses, and the fence
-       completes while cluster 1 holds the stale line. The pipeline model no
-       longer fails with this fix off (6,138,331 states, no error), so
-       ``run.sh`` reports that copy as a failure. A snoop is now compared two
-       cycles after its handshake at the earliest, and the fill waits only one
-       cycle there, so every snoop compared while it waits was accepted
-       before the fill's data was read and is queued ahead of its lookup. The
-       message model lets the fill wait any number of steps and still fails.
+       completes while cluster 1 holds the stale line. Pipeline model, empty
+       directory. A snoop and a fill of line 0 for cluster 0 are accepted in
+       cycle 0. Without the fix the fill enters the tracker only when its
+       lookup starts in cycle 2, so the snoop, compared in that cycle as it
+       leaves its match register, does not poison it. The snoop's lookup
+       starts in cycle 7 and removes cluster 0, and cluster 0 takes the
+       invalidation in cycle 12 while its fill is in flight. The fill window
+       ends in the same cycle and the unpoisoned entry retires, so cluster 0
+       holds line 0 with no directory entry.
    * - R8: count rising at the handshake
      - ``COUNT_AT_REGISTER_LOAD``, pipeline
      - Set 0 full. Snoop of line 2 and fill of line 2 for cluster 0 in cycle
@@ -347,10 +399,11 @@ run with the match register.
        completes while cluster 1 holds the old data.
    * - Set hazard
      - ``SET_HAZARD_CHECK``, pipeline
-     - Empty directory. Fills of line 1 and then line 0, both for cluster 0,
-       read set 0 in consecutive cycles. The second fill, working from the old
-       read, takes the same free way, and its rows overwrite line 1 when they
-       are written.
+     - Set 0 full. A snoop of line 0 and a fill of line 1 for cluster 0 are
+       accepted in cycle 0. The fill reads set 0 in cycle 2 and the snoop in
+       cycle 3, before the fill's row is written. The snoop's new row, built
+       from the old read, drops cluster 0 from line 1 as well as from line 0,
+       and once the fill window ends cluster 0 holds line 1 unlisted.
    * - Clusters that never acknowledge
      - ``CLUSTERS_ACKNOWLEDGE``, both
      - The deadlock check fires once the unit waits only for those
@@ -363,11 +416,11 @@ Runs
 ----
 
 ``run.sh``, which ``make model`` calls, was run on the models in this form
-with two threads (``MODEL_THREADS=2``) on a loaded machine, and took 20
-minutes 10 seconds. It printed a pass line for both models and for 16 of the
-17 copies with a fix or a cluster behaviour switched off, and ended with
-``FAIL model`` because the pipeline model without
-``FILL_WRITES_TRACKER_AT_HANDSHAKE`` found no error (see Review cases).
+with two threads (``MODEL_THREADS=2``) beside a flow run on the same machine,
+and took 12 minutes 44 seconds. It printed a pass line for both models and
+for all 16 copies with a fix or a cluster behaviour switched off, and ended
+with ``PASS model``. Every check finished inside the 300 s that ``run.sh``
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -380,18 +433,20 @@ minutes 10 seconds. It printed a pass line for both models and for 16 of the
    * - Message
      - 10,145,213
      - 50,810,557
-     - 132 s
+     - 104 s
      - no error, every cover reached
    * - Pipeline
-     - 6,695,680
-     - 14,315,010
-     - 273 s
+     - 7,724,035
+     - 16,327,145
+     - 224 s
      - no error, every cover reached
 
-The pipeline check takes 273 s of the 300 s that ``run.sh`` allows, on two
-threads. Before the match register it took 84 s on four threads, and 170 s on
-two threads of the same loaded machine as the run above. The new model was not
-timed on four threads.
+The copies with a fix switched off stop at the first error, the message model
+copies within 13 s and the pipeline copies within 69 s (without
+``FILL_WAITS_FOR_OLDER_SNOOPS``, 2,872,411 states). The pipeline model without
+``FILL_WRITES_TRACKER_AT_HANDSHAKE`` fails the ownership invariant after
+1,539,505 states in 30 s. The pipeline check leaves 76 s of its limit on two
+threads, so a larger budget for it would need more threads or a longer limit.
 
 Two larger budgets were also run once outside ``run.sh``, with four threads,
 on the models as they stood before the match register. The message model with

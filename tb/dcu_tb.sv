@@ -399,10 +399,18 @@ module dcu_tb;
   bit fence_open = 1'b0;
   int fence_cycle = 0;
   int fence_count = 0;
-  int fence_owed_serial = 0;
   int fence_snapshot [line_t];
-  int fence_watch_until = -1;
   int fence_worst = 0;
+
+  // An invalidation of line L can only come from a snoop of L or a fill of
+  // L's set. It is owed to a fence when each of those was accepted by the
+  // cycle after the fence's handshake, as is every invalidation still
+  // unacknowledged at the handshake.
+  localparam int LONG_AGO = -1_000_000;
+  int last_snoop_of [line_t];
+  int last_fill_of [logic [9:0]];
+  bit owed_serials [int];
+  int answered_fence = LONG_AGO;
 
   // Statistics and measurements
   int count_snoops = 0;
@@ -464,7 +472,10 @@ module dcu_tb;
     file_responses.delete();
     cp_busy = 1'b0;
     fence_open = 1'b0;
-    fence_watch_until = -1;
+    last_snoop_of.delete();
+    last_fill_of.delete();
+    owed_serials.delete();
+    answered_fence = LONG_AGO;
     inv_valid_before = 1'b0;
     inv_taken_before = 1'b0;
     rsp_valid_before = 1'b0;
@@ -678,6 +689,7 @@ module dcu_tb;
       snoop_cycle[addr] = now;
     if (!in_window(addr))
       return;
+    last_snoop_of[addr] = now;
     memory_version[addr] = memory_version.exists(addr) ? memory_version[addr] + 1 : 1;
     line_credit[addr] = line_credit.exists(addr) ? line_credit[addr] + 1 : 1;
     if (predict)
@@ -692,6 +704,7 @@ module dcu_tb;
       measured_fills++;
     last_accept[2] = now;
     last_fill = now;
+    last_fill_of[slot_of(addr)] = now;
 
     // No more than TRACKER_ENTRIES fills in any 64 cycles
     fill_times.push_back(now);
@@ -729,14 +742,29 @@ module dcu_tb;
       predict_fill(addr, cluster);
   endfunction
 
+  function automatic int latest_cause(line_t addr);
+    int latest = LONG_AGO;
+    if (last_snoop_of.exists(addr))
+      latest = last_snoop_of[addr];
+    if (last_fill_of.exists(slot_of(addr)) && last_fill_of[slot_of(addr)] > latest)
+      latest = last_fill_of[slot_of(addr)];
+    return latest;
+  endfunction
+
   function automatic void on_inv_appear(line_t addr, logic [15:0] mask);
+    int cause;
     inv_serial++;
     inv_current = inv_serial;
     trace(addr, $sformatf("invalidation %0d shown, mask %h", inv_serial, mask));
     if (mask == '0)
       fail($sformatf("invalidation %h with an empty mask", addr));
-    if (fence_watch_until >= now)
-      fail($sformatf("invalidation %h of work older than the fence appeared after its response", addr));
+    // Owed to the open fence, or to one that has already responded
+    cause = latest_cause(addr);
+    if (answered_fence != LONG_AGO && cause <= answered_fence + 1)
+      fail($sformatf("invalidation %h of work accepted by cycle %0d appeared after the response of the fence of cycle %0d",
+                     addr, cause, answered_fence));
+    else if (fence_open && cause <= fence_cycle + 1)
+      owed_serials[inv_serial] = 1'b1;
 
     // Only clusters that filled the line may be targeted
     if ((mask & ~(ever_filled.exists(addr) ? ever_filled[addr] : 16'h0)) != '0)
@@ -844,7 +872,9 @@ module dcu_tb;
         fence_open = 1'b1;
         fence_cycle = now;
         fence_count++;
-        fence_owed_serial = -1;
+        owed_serials.delete();
+        foreach (inv_left[serial])
+          owed_serials[serial] = 1'b1;
       end
       default:
         cp_expected = {8'hFF, 56'd0};
@@ -858,21 +888,13 @@ module dcu_tb;
   endfunction
 
   function automatic void on_fence_response();
-    int first;
-    int owed;
     fence_worst = (now - fence_cycle > fence_worst) ? now - fence_cycle : fence_worst;
 
-    // Intake reopens at the third cycle after the handshake at the
-    // earliest, so every invalidation shown by the fourth comes from work
-    // accepted before the fence and must have been acknowledged.
-    owed = (now > fence_cycle + 4) ? fence_owed_serial : inv_serial;
-    if (now <= fence_cycle + 4)
-      fence_watch_until = fence_cycle + 4;
-    if (inv_left.num() > 0) begin
-      void'(inv_left.first(first));
-      if (first <= owed)
-        fail($sformatf("fence response with invalidation %0d (of work before the fence) not acknowledged", first));
-    end
+    foreach (owed_serials[serial])
+      if (inv_left.exists(serial))
+        fail($sformatf("fence response with invalidation %0d, owed to the fence, not acknowledged", serial));
+    owed_serials.delete();
+    answered_fence = fence_cycle;
 
     // Invalidations that the model or predictor assigns to this fence
     if (owed_total.exists(fence_count)) begin
@@ -960,8 +982,6 @@ module dcu_tb;
       fail("unknown invalidation address or mask");
     if (inv_valid_now && (!inv_valid_before || inv_taken_before))
       on_inv_appear(inv_addr_now, inv_mask_now);
-    if (fence_open && now == fence_cycle + 4)
-      fence_owed_serial = inv_serial;
 
     // Command channel
     if (rsp_valid_before && !rsp_taken_before)
@@ -2022,40 +2042,106 @@ module dcu_tb;
   endtask
 
   // Scan clock pulses and the test protocol
+  localparam real SCAN_DEAD_NS = 10.0;
+  localparam real SCAN_EN_AFTER_FALL_NS = 3.0;
+  localparam real SCAN_EN_BEFORE_RISE_NS = 4.0;
+  localparam real SCAN_IN_AFTER_RISE_NS = 1.0;
+  localparam real TIME_SLACK_NS = 0.001;
+  localparam int FLUSH_PULSES = 800;
+  localparam int WINDOW_PULSES = 300;
+
   real scan_period = 5.0;
-  real last_scan_fall = 0.0;
+  real last_scan_fall = -1.0e6;
+  real last_scan_en_change = -1.0e6;
+  bit last_was_capture = 1'b0;
   int scan_pulses = 0;
+  int capture_pulses = 0;
+  int scan_en_changes = 0;
+  logic [15:0] last_shift_in = '0;
+  int alternating_run = 0;
+  bit window_open = 1'b0;
+  int window_pulses = 0;
   real shift_from_ns = 0.0;
   real shift_to_ns = 0.0;
 
-  task automatic scan_pulse();
-    scan_clk = 1'b1;
-    #(scan_period / 2.0);
-    scan_clk = 1'b0;
+  // Protocol monitor. The stimulus below keeps to the protocol, and this
+  // checks it, together with the flush ahead of the power window.
+  always @(negedge scan_clk)
     last_scan_fall = $realtime;
+
+  always @(scan_en)
+    if (test_mode) begin
+      scan_en_changes++;
+      if (scan_clk)
+        bench_error("scan_en changed while scan_clk was high");
+      else if ($realtime - last_scan_fall < SCAN_EN_AFTER_FALL_NS - TIME_SLACK_NS)
+        bench_error($sformatf("scan_en changed %0.3f ns after scan_clk fell", $realtime - last_scan_fall));
+      last_scan_en_change = $realtime;
+    end
+
+  always @(posedge scan_clk) begin
+    bit capture;
+    capture = !scan_en;
     scan_pulses++;
-    #(scan_period / 2.0);
+    if ($realtime - last_scan_en_change < SCAN_EN_BEFORE_RISE_NS - TIME_SLACK_NS)
+      bench_error($sformatf("scan_clk rose %0.3f ns after scan_en changed", $realtime - last_scan_en_change));
+    if ((capture || last_was_capture) && $realtime - last_scan_fall < SCAN_DEAD_NS - TIME_SLACK_NS)
+      bench_error($sformatf("scan_clk low for only %0.3f ns next to a capture pulse", $realtime - last_scan_fall));
+    if (capture) begin
+      capture_pulses++;
+      alternating_run = 0;
+      if (window_open)
+        bench_error("capture pulse inside the shift power window");
+    end else begin
+      alternating_run = (scan_in == ~last_shift_in) ? alternating_run + 1 : 0;
+      last_shift_in = scan_in;
+      if (window_open) begin
+        window_pulses++;
+        if (alternating_run <= FLUSH_PULSES)
+          bench_error("shift pulse in the power window without a flush of alternating scan_in ahead of it");
+      end
+    end
+    last_was_capture = capture;
+  end
+
+  // One pulse, high for half a period. A shift pulse inverts scan_in
+  // SCAN_IN_AFTER_RISE_NS after its rise, as the scan port constraints
+  // allow, so that every chain sees an alternating pattern.
+  task automatic scan_pulse(bit shifting);
+    scan_clk = 1'b1;
+    #(SCAN_IN_AFTER_RISE_NS);
+    if (shifting)
+      scan_in = ~scan_in;
+    #(scan_period / 2.0 - SCAN_IN_AFTER_RISE_NS);
+    scan_clk = 1'b0;
   endtask
 
-  // scan_en may change only while scan_clk is held low, at least 2.5 ns
-  // after its last fall and 1.0 ns before its next rise.
-  task automatic set_scan_en(logic value, real next_rise);
-    if ($realtime - last_scan_fall < 2.5 || next_rise - $realtime < 1.0)
-      bench_error("scan_en change outside the protocol window");
-    scan_en = value;
+  // Shift pulses at the scan_clk period. The first rises at once, so the
+  // caller has held scan_clk low for long enough.
+  task automatic shift_pulses(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i > 0)
+        #(scan_period / 2.0);
+      scan_pulse(1'b1);
+    end
   endtask
 
-  // One capture: a dead period, the capture pulse, a dead period
-  task automatic capture_pulse(bit shifting);
-    #(scan_period / 2.0);
-    if (shifting)
-      set_scan_en(1'b0, $realtime + scan_period / 2.0 + 1.0);
-    #(scan_period / 2.0 + 1.0);
-    scan_pulse();
-    #(scan_period / 2.0);
-    if (shifting)
-      set_scan_en(1'b1, $realtime + scan_period / 2.0 + 1.0);
-    #(scan_period / 2.0 + 1.0);
+  // A dead period, from a fall of scan_clk to its next rise, with scan_en
+  // set at the early or the late end of its window
+  task automatic dead_period(logic enable, bit late);
+    real change_at;
+    change_at = late ? SCAN_DEAD_NS - SCAN_EN_BEFORE_RISE_NS : SCAN_EN_AFTER_FALL_NS;
+    #(change_at);
+    scan_en = enable;
+    #(SCAN_DEAD_NS - change_at);
+  endtask
+
+  // A capture pulse between two dead periods. scan_en falls at one end of
+  // its window and rises again at the other.
+  task automatic capture_pulse(bit late_fall);
+    dead_period(1'b0, late_fall);
+    scan_pulse(1'b0);
+    dead_period(1'b1, !late_fall);
   endtask
 
   task automatic test_shift();
@@ -2073,10 +2159,11 @@ module dcu_tb;
     core_clk_run = 1'b0;
     #(period_ns * 2.0);
     test_mode = 1'b1;
-    #(scan_period);
-    last_scan_fall = $realtime;
-    repeat (3)
-      capture_pulse(1'b0);
+    repeat (3) begin
+      dead_period(1'b0, 1'b0);
+      scan_pulse(1'b0);
+    end
+    dead_period(1'b0, 1'b0);
     test_mode = 1'b0;
     #(scan_period);
     core_clk_run = 1'b1;
@@ -2139,29 +2226,35 @@ module dcu_tb;
     $display("shift: %0d core_clk cycles in test mode with scan_clk low moved no output, and the unit went on after",
              frozen_cycles);
 
-    // Shift with an alternating pattern and a capture every 100 cycles
+    // Shift with scan_en switched at both ends of its window around two
+    // captures, then a flush of every chain with alternating scan_in, so
+    // that in the power window after it every flop of the netlist toggles
+    // on each pulse. The chains are up to about 730 flops long.
     core_clk_run = 1'b0;
     #(period_ns * 2.0);
     test_mode = 1'b1;
-    #(scan_period);
-    set_scan_en(1'b1, $realtime + 2.0);
-    #(2.0);
+    scan_in = 16'h5555;
+    dead_period(1'b1, 1'b1);
+    shift_pulses(20);
+    capture_pulse(1'b0);
+    shift_pulses(20);
+    capture_pulse(1'b1);
+    shift_pulses(FLUSH_PULSES);
     shift_from_ns = $realtime;
-    for (int block = 0; block < 3; block++) begin
-      for (int i = 0; i < 100; i++) begin
-        scan_in = ((i % 2) == 0) ? 16'h5555 : 16'hAAAA;
-        scan_pulse();
-      end
-      capture_pulse(1'b1);
-    end
+    window_open = 1'b1;
+    #(scan_period / 2.0);
+    shift_pulses(WINDOW_PULSES);
     shift_to_ns = $realtime;
+    window_open = 1'b0;
+    dead_period(1'b0, 1'b0);
+    if (window_pulses != WINDOW_PULSES)
+      bench_error($sformatf("%0d shift pulses in the power window, expected %0d", window_pulses, WINDOW_PULSES));
     $display("FIGURE shift_from_ns %0.1f", shift_from_ns);
     $display("FIGURE shift_to_ns %0.1f", shift_to_ns);
-    #(scan_period / 2.0);
-    set_scan_en(1'b0, $realtime + 5.0);
-    #(scan_period);
-    $display("shift: %0d scan_clk pulses at %0.1f ns, scan_en changed only inside the protocol window",
-             scan_pulses, scan_period);
+    $display("shift: %0d scan_clk pulses at %0.1f ns, %0d of them captures, %0d scan_en changes inside the protocol window",
+             scan_pulses, scan_period, capture_pulses, scan_en_changes);
+    $display("shift: power window of %0d shift pulses after a flush of %0d, no capture inside", window_pulses,
+             FLUSH_PULSES);
     $display("shift: not checked here: scan_out (tied low in the RTL, chains only in the netlist), chain contents,");
     $display("shift: SRAM chip enables in shift (internal) and the stagger delays (RTL has no delays)");
 

@@ -61,7 +61,8 @@ type
     fence_owed: boolean;
   end;
 
-  LookupState: enum { Waiting, Started, Done };
+  -- Queued: in the fill-lookup queue. Waiting: in the bank's holding register.
+  LookupState: enum { Queued, Waiting, Started, Done };
   -- The 64-cycle fill window is far longer than a lookup, so we let it
   -- end in any cycle after the entry's lookup is done, oldest entry first.
   -- The fill data arrives in that cycle, the latest that the window allows.
@@ -145,9 +146,6 @@ type
     result_count: 0..RESULT_DEPTH;
 
     -- Fill tracker, head at index 0
-    skid_valid: boolean;
-    skid_line: LineId;
-    skid_cluster: ClusterId;
     entries: EntryArray;
     entry_count: 0..TRACKER_ENTRIES;
 
@@ -209,13 +207,7 @@ end;
 
 function fill_ready(): boolean;
 begin
-  if !intake_open() then
-    return false;
-  end;
-  if s.skid_valid then
-    return s.entry_count + 1 < TRACKER_ENTRIES;
-  end;
-  return s.entry_count < TRACKER_ENTRIES;
+  return intake_open() & s.entry_count < TRACKER_ENTRIES;
 end;
 
 function lookups_in_flight(): 0..3;
@@ -278,16 +270,28 @@ begin
        & RESULT_DEPTH - s.result_count > lookups_in_flight();
 end;
 
-function waiting_fill(): 0..TRACKER_ENTRIES;
+function fill_in_state(state: LookupState): 0..TRACKER_ENTRIES;
 begin
   for i := 0 to TRACKER_ENTRIES - 1 do
     if i < s.entry_count then
-      if s.entries[i].lookup = Waiting then
+      if s.entries[i].lookup = state then
         return i;
       end;
     end;
   end;
   return TRACKER_ENTRIES;
+end;
+
+function waiting_fill(): 0..TRACKER_ENTRIES;
+begin
+  return fill_in_state(Waiting);
+end;
+
+-- Without the fix the fill is written into the tracker only as its lookup
+-- starts, so snoops cannot see it while it waits for the bank.
+function entry_visible(e: Entry): boolean;
+begin
+  return FILL_WRITES_TRACKER_AT_HANDSHAKE | e.lookup = Started | e.lookup = Done;
 end;
 
 function snoop_eligible(): boolean;
@@ -358,7 +362,6 @@ begin
   return s.fifo_count = 0
        & !s.match_valid
        & s.queue_count = 0
-       & !s.skid_valid
        & (forall i: 0..TRACKER_ENTRIES-1 do
             i >= s.entry_count | s.entries[i].lookup = Done end)
        & !s.s3.valid
@@ -382,7 +385,6 @@ begin
        & s.fifo_count = 0
        & !s.match_valid
        & s.queue_count = 0
-       & !s.skid_valid
        & s.entry_count = 0
        & !s.s3.valid
        & !s.s4.valid
@@ -426,9 +428,6 @@ end;
 function covered(c: ClusterId; l: LineId): boolean;
 begin
   if directory_lists(c, l) then
-    return true;
-  end;
-  if s.skid_valid & s.skid_line = l & s.skid_cluster = c then
     return true;
   end;
   for i := 0 to TRACKER_ENTRIES - 1 do
@@ -556,7 +555,7 @@ procedure poison_line(var entries: EntryArray;
 begin
   for i := 0 to TRACKER_ENTRIES - 1 do
     if i < count then
-      if entries[i].line = l then
+      if entries[i].line = l & entry_visible(entries[i]) then
         entries[i].poisoned := true;
       end;
     end;
@@ -605,7 +604,6 @@ ruleset populated: boolean; two_fills: boolean do
     s.sharer_wb.valid := false;
     s.victim := 0;
     s.result_count := 0;
-    s.skid_valid := false;
     s.entry_count := 0;
     s.buffer_count := 0;
     s.out_valid := false;
@@ -702,7 +700,8 @@ var
   next_phase: Phase;
   fence_done: boolean;
   lookup: ReadLookup;
-  reached: boolean;
+  reach_index: 0..TRACKER_ENTRIES;
+  kept: 0..QUEUE_DEPTH;
   tags: TagRow;
   victim: WayId;
   set: SetId;
@@ -737,14 +736,22 @@ begin
                  end;
 
   -- Bank stages keep their numbers from the scheduler in cycle 2 on. A
-  -- snoop reaches the scheduler three cycles after its handshake, and a
-  -- fill in the cycle after its own.
+  -- fill reaches the scheduler two cycles after its handshake, through the
+  -- fill-lookup queue and the holding register, and a snoop three cycles
+  -- after its own.
 
   -- Scheduler, cycle 2
   fill_index := waiting_fill();
   start_fill := fill_eligible() & (!snoop_eligible() | fill_first);
   start_snoop := snoop_eligible() & !start_fill;
   reading := start_fill | start_snoop;
+
+  -- The oldest fill in the fill-lookup queue moves into the holding
+  -- register when that is empty or its fill starts
+  reach_index := TRACKER_ENTRIES;
+  if fill_index = TRACKER_ENTRIES | start_fill then
+    reach_index := fill_in_state(Queued);
+  end;
 
   -- Fence phases
   next_phase := s.phase;
@@ -913,9 +920,18 @@ begin
     s.result_count := s.result_count + 1;
   end;
 
-  -- Tracker window, lookup state and poison, then retire and allocate
+  -- Tracker poison, window and lookup state, then retire and allocate.
+  -- Poison looks at the entries as they stood at the start of the cycle.
   entries := p.entries;
   count := p.entry_count;
+  if leave then
+    poison_line(entries, count, p.match_line);
+  end;
+  if grant_bank then
+    if winner.kind = BackInv then
+      poison_line(entries, count, winner.line);
+    end;
+  end;
   for i := 0 to TRACKER_ENTRIES - 1 do
     if i < count then
       if i = expiring then
@@ -927,14 +943,9 @@ begin
       if i = done_index then
         entries[i].lookup := Done;
       end;
-    end;
-  end;
-  if leave then
-    poison_line(entries, count, p.match_line);
-  end;
-  if grant_bank then
-    if winner.kind = BackInv then
-      poison_line(entries, count, winner.line);
+      if i = reach_index then
+        entries[i].lookup := Waiting;
+      end;
     end;
   end;
   if p.phase = Drain & next_phase = PoisonWait then
@@ -953,33 +964,15 @@ begin
     count := count - 1;
     undefine entries[count];
   end;
-  if !FILL_WRITES_TRACKER_AT_HANDSHAKE & p.skid_valid then
-    entries[count].line := p.skid_line;
-    entries[count].cluster := p.skid_cluster;
+  if fill_in < LINE_COUNT then
+    s.fills_left := p.fills_left - 1;
+    entries[count].line := fill_in;
+    entries[count].cluster := fill_cluster;
     entries[count].expired := false;
-    entries[count].lookup := Waiting;
+    entries[count].lookup := Queued;
     entries[count].poisoned := false;
     entries[count].fence_owed := false;
     count := count + 1;
-    s.skid_valid := false;
-    undefine s.skid_line;
-    undefine s.skid_cluster;
-  end;
-  if fill_in < LINE_COUNT then
-    s.fills_left := p.fills_left - 1;
-    if FILL_WRITES_TRACKER_AT_HANDSHAKE then
-      entries[count].line := fill_in;
-      entries[count].cluster := fill_cluster;
-      entries[count].expired := false;
-      entries[count].lookup := Waiting;
-      entries[count].poisoned := false;
-      entries[count].fence_owed := false;
-      count := count + 1;
-    else
-      s.skid_valid := true;
-      s.skid_line := fill_in;
-      s.skid_cluster := fill_cluster;
-    end;
   end;
   s.entries := entries;
   s.entry_count := count;
@@ -1068,19 +1061,16 @@ begin
     s.queue_count := s.queue_count + 1;
   end;
 
-  -- A new fill reaches the bank's holding register
-  reached := false;
-  if FILL_WAITS_FOR_OLDER_SNOOPS & (start_fill | fill_index = TRACKER_ENTRIES) then
-    for i := 0 to TRACKER_ENTRIES - 1 do
-      if i < s.entry_count then
-        if s.entries[i].lookup = Waiting & !reached then
-          reached := true;
-          for k := 0 to QUEUE_DEPTH - 1 do
-            if k < s.queue_count then
-              s.queue_ahead[k] := set_of(s.queue[k]) = set_of(s.entries[i].line);
-            end;
-          end;
-        end;
+  -- The fill entering the holding register must wait for the snoops of
+  -- its set that were queued at the start of the cycle and do not start
+  if FILL_WAITS_FOR_OLDER_SNOOPS & reach_index < TRACKER_ENTRIES then
+    kept := p.queue_count;
+    if start_snoop then
+      kept := kept - 1;
+    end;
+    for k := 0 to QUEUE_DEPTH - 1 do
+      if k < s.queue_count then
+        s.queue_ahead[k] := k < kept & set_of(s.queue[k]) = set_of(p.entries[reach_index].line);
       end;
     end;
   end;
@@ -1249,6 +1239,10 @@ cover "a write-back row is forced out by the next one"
 
 cover "the set hazard holds a queued snoop"
   s.queue_count > 0 & !forced_write() & set_hazard(set_of(s.queue[0]));
+
+cover "a fill waits in the fill-lookup queue behind a held fill"
+  fill_in_state(Queued) < TRACKER_ENTRIES & waiting_fill() < TRACKER_ENTRIES
+  & !s.inputs_taken;
 
 cover "the set hazard holds a fill"
   waiting_fill() < TRACKER_ENTRIES & !forced_write()

@@ -70,7 +70,7 @@ expect_fail() {
     echo "FAIL $model without $constant: no result within $limit s, see $work/$name.log"
     status=1
   elif [ "$rc" != 0 ] && [ "$rc" != build ] && grep -q "$message" "$work/$name.log"; then
-    echo "PASS $model without $constant: fails as expected ($message)"
+    echo "PASS $model without $constant: fails as expected ($message), $(summary "$work/$name.log")"
   else
     echo "FAIL $model without $constant: expected \"$message\", exit $rc, see $work/$name.log"
     status=1
@@ -95,7 +95,7 @@ expect_fail dcu_messages stuck ACKS_MATCH_INVALIDATIONS "$order"
 expect_pass dcu_pipeline off
 expect_fail dcu_pipeline off FENCE_WAITS_FOR_POISON "$stale"
 expect_fail dcu_pipeline off FENCE_DRAINS_OUTPUT_BUFFER "$stale"
-expect_fail dcu_pipeline off FILL_WRITES_TRACKER_AT_HANDSHAKE "$stale"
+expect_fail dcu_pipeline off FILL_WRITES_TRACKER_AT_HANDSHAKE "$ownership"
 expect_fail dcu_pipeline off SNAPSHOT_TAKES_GRANTED_POISON "$stale"
 expect_fail dcu_pipeline off COUNT_AT_REGISTER_LOAD 'outstanding count wraps past its limit'
 expect_fail dcu_pipeline off FILL_WAITS_FOR_OLDER_SNOOPS "$ownership"
