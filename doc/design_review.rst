@@ -106,3 +106,104 @@ eased.
      - high
      - A bank starts a fill's lookup only after every snoop of the same set that was queued when the fill reached the bank.
      - bench run ``test=overtaking``, ``test=random``
+
+Clocking and test, second review
+--------------------------------
+
+The clocking and test sections were changed for closure (group clocks in
+shift, taps for the lockup latches, the tree steps), so they were reviewed
+again against the requirements alone, with ordinary shift and capture, the
+mode changes, the ``scan_en`` window and the budgets at SS and FF worked
+through. Rows marked open are not settled by a change and wait for the run
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - In shift the lockup latch of a group 3 chain opens 2.5 ns after its rising edge, while the group 3 head captures up to 2.4 ns after it at SS. With 5% OCV on about 3.2 ns of clock path the hold margin of the latch-to-head path can fall below zero.
+     - high
+     - Open. The stagger stays at seven cells a step, the fewest that keep 0.45 ns at TT. Sign-off times the lockup-to-head paths in shift with OCV at SS and FF.
+     - sign-off ``hold/shift`` at SS and FF on run 11
+   * - T2
+     - The tree steps said that the lockup latches and retiming flops are fed from their own group's tree, but they run on the undelayed clock.
+     - low
+     - The specification now feeds them from taps of the group 0 tree (Clock tree, step 4).
+     - clock report taps line on run 11
+   * - T3
+     - A group 0 chain head at the earliest flop and a tail at the latest can lie the group's whole skew from the mean, against 50 ps of port skew in func.
+     - medium
+     - The tail is the flop closest to 15 ps after the chain's mean and a group 0 head the flop closest to 15 ps before it.
+     - sign-off ``port_skew/func`` on run 11
+   * - T4
+     - The tap advances (20 ps for lockups, 10 ps for retiming flops) come on top of the tree's own spread at the port check.
+     - low
+     - The taps stay inside the 50 ps of port skew with the group means within 10 ps at FF; the clock report prints the tap furthest from the group 0 mean.
+     - ``make clock-report`` and sign-off ``port_skew`` on run 11
+   * - T5
+     - Checked and held: ordinary shift through a chain, including the retiming flop (a ``DFFHQNx1`` on the undelayed clock) and the inverted chains.
+     - none
+     - None needed.
+     - ``make scan-sim``
+   * - T6
+     - The port budgets gave only the late figure.
+     - low
+     - Every port budget has an early figure of 0 against the same clock mean (Timing budgets).
+     - sign-off ``port`` items
+   * - T7
+     - Checked and held: capture with every group on the undelayed clock, and paths between groups against the spread of the group means.
+     - none
+     - None needed.
+     - sign-off ``capture`` and ``func`` hold on run 11
+   * - T8
+     - ``scan_en`` allowed to change 2.5 ns after ``scan_clk`` falls left about 50 ps at SS before the group 3 mux switched, and none with group 3 at the 2.4 ns limit.
+     - medium
+     - The window opens 3.0 ns after the last falling edge.
+     - ``test=shift`` and ``make scan-sim`` at the new window ends
+   * - T9
+     - The constraints give ``scan_en`` 1.0 ns after an edge, so in capture it has 4.0 ns to reach every SE pin, while the protocol let it change up to 1.0 ns before the next edge.
+     - medium
+     - The window closes 4.0 ns before the next rising edge, and ``scan_clk`` is held low for two periods around each capture pulse so that the window stays open.
+     - ``test=shift`` and ``make scan-sim`` at the new window ends; sign-off ``capture`` setup
+   * - T10
+     - The stagger argument rests on the 2.5 ns high phase, but the duty cycle of ``scan_clk`` was not stated.
+     - low
+     - The protocol states a 50% duty cycle.
+     - interface specification, test protocol
+   * - T11
+     - No rule said what ``core_rst_n`` may do in the test modes.
+     - low
+     - The protocol holds ``core_rst_n`` still while ``scan_clk`` pulses.
+     - interface specification, test protocol
+   * - T12
+     - A register could be reached by ``scan_clk`` and a group clock at once.
+     - low
+     - Checked on run 8's database with sign-off's clocks item: no register sees two clocks.
+     - sign-off ``clocks`` in shift on run 11
+   * - T13
+     - The group clocks exist only in the shift constraints, so the flow repairs shift timing without them.
+     - low
+     - The flow's constraints time the test paths on ``scan_clk`` with ``scan_en`` free, and shift is judged by sign-off with the group clocks.
+     - sign-off ``shift`` on run 11
+   * - T14
+     - The false paths are chosen by cell type, and one comment gave 1.5 ns where the group spread is 2.3 ns at SS.
+     - low
+     - The cell types are exactly the sets that each proof covers (every ``SDFH``, ``ICG`` and SRAM instance). The comment now gives the SS figure.
+     - sign-off ``exceptions``
+   * - T15
+     - The hold cost of skew in the Clock tree section left out OCV.
+     - low
+     - Noted there: with 5% OCV the cost grows with the common clock path, so the targets are set at SS and FF both.
+     - ``make clock-report`` at SS and FF
+   * - T16
+     - The chains are restitched before the drivers are upsized and the groups balanced, so the leaf order uses early arrivals that change afterwards.
+     - low
+     - Kept. Upsizing and balancing move a whole leaf or group together, so the order inside a chain holds; hold repair covers what is left.
+     - hold after repair on run 11
+

@@ -293,18 +293,26 @@ Clocking and test
 -----------------
 
 ``core_clk`` and ``scan_clk`` meet in the test clock mux (an AO22 cell) selected
-by ``test_mode``. Group 0 is clocked by the mux output. Groups 1 to 3 each have a
-second AO22 that selects, in shift only (``test_mode`` and ``scan_en``), a copy
-of ``scan_clk`` delayed by g steps. Each step is a chain of
-``HB4xp67_ASAP7_75t_R`` cells marked dont_touch. In the placed design one cell
-with its wire is about 69 ps at the typical corner, 107 ps at SS and 48 ps at
-FF (placement run 5, measured with ten cells a step), so seven cells give about
-0.49 ns typical, and group 3 lags by about 2.25 ns at SS, inside the 2.5 ns
-high phase of the undelayed clock. ``make stagger`` measures the steps at the
-three corners and fails outside 0.45 to 0.55 ns typical or past 2.4 ns for
-group 3 at SS. The group clocks are not generated clocks. STA
-propagates the delays, and the four group trees are balanced against each
-other in functional and capture mode.
+by ``test_mode``. The mux output feeds the group 0 root buffer and three group
+muxes, one for each of groups 1 to 3. A group mux is a second AO22 that
+selects, in shift only (``test_mode`` and ``scan_en``), a copy of ``scan_clk``
+delayed by g steps, and the undelayed clock otherwise. All of these cells sit
+as one locked block inside the east edge, between the ``scan_clk`` and
+``core_clk`` pins, so the four group trees start from one point.
+
+The delay line is a chain of ``HB4xp67_ASAP7_75t_R`` cells marked dont_touch.
+The last cell of each step branches off the line and drives only its group
+mux, and the line carries one cell fewer ahead of the first branch, so group g
+lags group 0 by exactly g times ``DELAY_CELLS_PER_STEP`` cells. With the cells
+abutted, one cell with its wire is about 71 ps at TT, 111 ps at SS and 50 ps
+at FF, so seven cells a step give about 0.50 ns at TT, and group 3 lags by
+about 2.33 ns at SS, inside the 2.5 ns high phase of the undelayed clock. In
+run 8 the muxes sat in the middle of their groups, the last cell of group 3
+drove a 25 fF wire, and the routed steps came out at 535 to 649 ps. ``make
+stagger`` measures the lag of each group where its delay line enters its
+group mux, against ``scan_clk`` at the test clock mux, at the three corners,
+and fails outside 0.45 to 0.55 ns a step at TT or past 2.4 ns for group 3 at
+SS.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind ``dcu_icg``, with the test
 enable on ``scan_en``. They gate the window and tracker entry fields, the
@@ -314,9 +322,25 @@ The flops are swapped for ``SDFH`` scan flops after synthesis and stitched by
 location after global placement into 16 chains, four per group, with lengths
 inside a group within 5%. No chain leaves its group. The scan ports are timed
 against the undelayed ``scan_clk``, so each chain of groups 1 to 3 starts with
-a ``DLLx1`` lockup latch on the undelayed clock. The SRAM chip enables are
+a ``DLLx1`` lockup latch on the undelayed clock and ends in a retiming flop on
+the undelayed clock. Every ``scan_out`` port has its own ``BUFx2_ASAP7_75t_L``
+output buffer. Once the clock tree is built, each chain body is stitched again
+in clock leaf order, as given under Clock tree. The SRAM chip enables are
 forced low in shift. The test protocol and its reasons are in the interface
 specification.
+
+In shift the constraints give groups 1 to 3 clocks of their own,
+``scan_clk_g1`` to ``scan_clk_g3``. Each is generated from ``scan_clk``,
+divided by one, at its group mux output, and propagated, so its latency holds
+the delay line. ``scan_clk`` itself then clocks only group 0, the lockup
+latches and the retiming flops, and the scan ports, which talk only to those,
+are timed against that undelayed mean. Each group's functional port registers
+are held to their own group's mean. Without these clocks the scan ports were
+timed against the mean over all four groups, 1.53 ns at SS, and run 8 showed
+71 ``scan_out`` output hold misses down to -1.12 ns and 1.23 ns of port skew
+in shift. In capture and functional mode there are no group clocks, every
+group gets the undelayed clock, and the four trees are balanced against each
+other.
 
 In shift, the D-pin checks of the scan flops are cut by a false path, because
 ``scan_en`` holds every flop on SI and the SDFH view keeps a D check without a
@@ -325,11 +349,74 @@ groups. The SI, SE, clock-gate and SRAM checks stay timed. In capture the
 stagger select is held low by case analysis on its net while ``scan_en`` stays
 live, so the scan-enable paths are timed.
 
+Clock tree
+----------
+
+Each group has its own tree from its root at the clock entry: the group 0
+root buffer or the group mux. The tree step then works through these steps,
+each in ``flow/scripts/cts_pre.tcl`` and ``flow/scripts/cts_post.tcl``:
+
+#. The SRAM clock pins, the retiming flops and the lockup latches are taken off
+   the group nets before the tree builder runs, so it sees only registers and
+   clock gates.
+#. The tree builder gives each group and each gated net a tree of
+   ``BUFx12_ASAP7_75t_L`` buffers, with clustering from the buffer's load.
+#. Each chain body is stitched again leaf by leaf, the latest leaf first, so
+   every shift path runs from a flop to one clocked no later. Within a leaf
+   the flops follow the shortest hop. The chain ends are port registers, so
+   the tail is the flop closest to 15 ps after the chain's mean arrival at FF,
+   and a group 0 chain, which takes ``scan_in`` straight into its head, starts
+   with the flop closest to 15 ps before it.
+#. Each SRAM, retiming flop and lockup latch gets its own clock buffer beside
+   its clock pin. An SRAM's buffer is fed from a tap of its own group's tree.
+   The retiming flops and lockup latches run on the undelayed clock, so their
+   buffers are fed from taps of the group 0 tree. The tap chosen is the one
+   whose estimated arrival at FF is the latest that still meets the advance:
+   70 ps ahead of the bank registers that drive an SRAM, 10 ps ahead of the
+   chain tail that a retiming flop captures, and 20 ps ahead of the group 0
+   mean for a lockup latch.
+#. Each tree driver whose clock pins see more than 50 ps of slew at SS with
+   placement parasitics is upsized, up to ``BUFx24_ASAP7_75t_L`` or
+   ``ICGx5_ASAP7_75t_L``, for the 60 ps limit at TT after routing. Where the
+   largest driver is still over, its sinks lie far apart and the wire sets the
+   slew, so the leaf is split in two halves along its longer side, each behind
+   a ``BUFx12_ASAP7_75t_L`` at its centre.
+#. The early groups get buffers at their roots, beside the group muxes. A root
+   buffer drives a whole group, so what it adds differs between groups and
+   between the corners, and can even be negative at SS, where it takes the
+   group's load off the slow mux output. Each buffer is therefore tried as
+   ``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L`` and ``BUFx12_ASAP7_75t_L`` and
+   kept in the size that brings the spread of the four means closest to the
+   targets below, or taken out again.
+
+The targets follow from hold. A path between two registers whose clocks are
+d apart needs d plus the hold time and the 10 ps hold uncertainty of data
+delay, so every picosecond of skew between neighbouring registers costs hold
+buffers, and the hold buffers must stay under 8% of the cell area. With 5%
+OCV the cost grows with the clock path that the two registers do not share,
+so the targets hold at both SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make clock-report``)
+     - Target
+   * - Spread of the four group means
+     - 10 ps at FF, 20 ps at SS
+   * - Registers of one group, SRAM, retiming and lockup taps aside
+     - 120 ps from the earliest to the latest at SS
+   * - Lockup latches and retiming flops against the group 0 mean
+     - within 50 ps at every corner (the port skew limit)
+   * - SRAM clock pins against their bank registers' mean
+     - at least 50 ps ahead at FF
+   * - Clock pin slew
+     - 60 ps at TT after routing
+
 Timing exceptions
 -----------------
 
 Each exception stands in the constraints with its reason. The three false
-paths inside ``scan_clk`` in shift are proved from the cells' functions under
+paths of shift, inside ``scan_clk`` and its three group clocks, are proved from the cells' functions under
 the mode's case analysis (``test_mode`` and ``scan_en`` both 1):
 
 .. list-table::
@@ -375,6 +462,8 @@ Timing budgets
      - 1.0 ns in and out against the undelayed ``scan_clk``
    * - Other ports and modes
      - 20% of the period
+   * - Early figure of every port
+     - 0 against the same clock mean
    * - Port driver and load
      - ``BUFx2_ASAP7_75t_L``, 4 fF
    * - SRAM macros
@@ -468,8 +557,11 @@ transaction level and generates the directed cases with their expected
 results (``model/make_cases.py`` writes ``tests/cases``). The top-level
 testbench checks every run with a scoreboard of the 16 clusters: no cluster
 keeps a line older than a write accepted before a fence, every invalidation
-goes only to clusters that filled its line and is acknowledged in order, and
-the ports keep their handshake rules.
+goes only to clusters that filled its line and is acknowledged in order, every
+invalidation owed to a fence is acknowledged before its response, and the
+ports keep their handshake rules. The interface specification (Checking at
+the ports) says which invalidations a fence owes and which mask bounds the
+random runs check.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +574,7 @@ the ports keep their handshake rules.
    * - ``latency``
      - Uncontended snoops (cycle 8), back-invalidations (cycle 7), and four snoops to one bank (cycle 8 + k).
    * - ``random`` (two seeds)
-     - Random snoops, fills, window writes and fences over a small address pool, with random ``inv_ready``, response and acknowledge timing.
+     - Random snoops, fills, window writes and fences over a small address pool, with random ``inv_ready``, response and acknowledge timing. Masks are checked against bounds, since the exact ones do not follow from the port events.
    * - ``directed``
      - Cases generated by the reference model with exact expected invalidations: R1, R3, R9, the second review's cases, victims, hazards, window writes with older snoops in one or both buffers, and the late poison case with the snoop held in its input buffer and in its match register.
    * - ``overtaking``
@@ -496,18 +588,19 @@ the ports keep their handshake rules.
    * - ``reset``
      - R7: reset in mid-traffic, acknowledges during reset and the sweep, an access in the first ready cycle.
    * - ``shift``
-     - Test mode: no state changes on ``core_clk``, shift at the 5 ns ``scan_clk`` with the protocol's dead periods, capture pulses.
+     - Test mode: no state changes on ``core_clk``; two captures with ``scan_en`` switched at both ends of its window, an 800-pulse flush, then a 300-pulse power window with no capture.
 
 Two checks run on the final netlist. The scan simulation (``make scan-sim``,
 described in ``tests/scan/README.rst``) flushes every chain, then loads,
 captures and unloads two patterns with the test protocol, with ``scan_en``
-switched at exactly both ends of its window (2.5 ns after ``scan_clk`` falls
-and 1.0 ns before it rises) and the stagger delay cells at their SS and at
+switched at exactly both ends of its window (3.0 ns after ``scan_clk`` falls
+and 4.0 ns before it rises) and the stagger delay cells at their SS and at
 their FF delay (second review, case 4, and R5). The expected captured values
 come from a zero-delay run of the same netlist with the loaded state forced
 in, so it checks the chains, the stagger and the protocol rather than the
-logic. The shift power and IR case is the shift run's 300 pulses with every
-flop toggling on each pulse, as the second power configuration of sign-off.
+logic. The shift power and IR case is the shift run's 300-pulse power window,
+after an 800-pulse flush of alternating bits, so on the netlist every flop
+toggles on each pulse. It is the second power configuration of sign-off.
 
 The unit sustains ``TRACKER_ENTRIES / 64`` fills per cycle at 24 and 32
 entries. At 48 entries the workload measured 0.576 fills per cycle against
@@ -515,3 +608,19 @@ the 0.75 that the entries allow, so a build with more than 32 entries does not
 reach the scaled fill rate; the unit is built with 24. The protocol and the bank pipeline are also
 model-checked in Murphi, described in the model notes (Clarkston-DCU protocol
 models).
+
+``make fence-bad`` runs the two random seeds (``tb/run.sh``, Verilator
+outside sign-off) on a copy of the RTL whose fence takes its owed counts
+without waiting for the poison invalidations of phase C, and requires the
+owed-invalidation checks to fail. Sign-off's mutant run leaves one survivor,
+mutant 104: the zero test of the older-snoop count in ``dcu_cp`` stuck at 0.
+It changes the count only when a channel is popped in the cycle after its
+count reached zero. During a window write the command channel blocks that
+channel in that cycle, and the window never pops a blocked channel (Snoop
+pipeline). For other packets the count is unused and is loaded again by the
+next packet. ``make cp-proof`` proves this with PDR in two parts: that
+``dcu_window`` never pops a channel that ``dcu_cp`` blocks, and that with that
+rule and ``scan_en`` low the RTL and the changed copy of ``dcu_cp`` drive equal
+outputs in every reachable state, clock gates included. ``make cp-proof-bad``
+shows the proof finding a counterexample with the zero test stuck at 1,
+without the pop rule, and on a window whose pop ignores the block.
