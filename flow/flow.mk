@@ -40,7 +40,7 @@ SHELL := /bin/bash
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route final outline ci-place place-checks floorplan-check \
+.PHONY: synth floorplan place cts grt route eco final outline ci-place place-checks floorplan-check \
 	floorplan-check-bad signoff-early stagger shift-hold clock-report picture routed-picture flow-clean
 
 # Stages
@@ -88,7 +88,18 @@ grt: cts $(FLOW_RESULTS)/route_inputs.stamp
 route: grt
 	$(ORFS) route
 
-final: route
+# Timing ECO on the routed database: repair with extracted parasitics and
+# routing of the touched nets only. It writes 5_route.odb over the copy
+# that ORFS makes of 5_3_fillcell.odb, so the final stage starts from it.
+eco: route $(FLOW_RESULTS)/eco.stamp
+
+$(FLOW_RESULTS)/eco.stamp: $(FLOW_RESULTS)/5_3_fillcell.odb $(DCU_ROOT)/flow/scripts/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(DCU_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -qE '^(ECO: no setup|ECO output, fast)' $(FLOW_LOGS)/5_4_eco.log
+	grep -E '^ECO' $(FLOW_LOGS)/5_4_eco.log
+	touch $@
+
+final: eco
 	$(ORFS) final
 
 # One ORFS step on the results already in the build folder, without
