@@ -8,6 +8,7 @@ import klayout.lay as klay
 
 # Fill colours by class, drawn in this order
 COLOURS = [
+    ("page", 0xffffff),
     ("core", 0xf4f4f4),
     ("logic", 0xc8c8c8),
     ("macro", 0x5a6470),
@@ -24,6 +25,27 @@ COLOURS = [
     ("u_fence", 0xbcbd22),
     ("u_cp", 0x7f7f7f),
     ("scan", 0x000000),
+    ("clock", 0x000000),
+    ("pin", 0x000000),
+    ("text", 0x000000),
+]
+
+# Legend entries, top to bottom
+LEGEND = [
+    ("macro", "SRAM macros"),
+    ("u_window", "window match"),
+    ("u_snoop_in0", "snoop inputs"),
+    ("u_tracker", "fill tracker"),
+    ("g_bank[0]", "bank 0"),
+    ("g_bank[1]", "bank 1"),
+    ("g_bank[2]", "bank 2"),
+    ("g_bank[3]", "bank 3"),
+    ("u_inv_out", "invalidation output"),
+    ("u_ack", "acknowledges"),
+    ("u_fence", "fence"),
+    ("u_cp", "command processor"),
+    ("logic", "other logic"),
+    ("clock", "clock entry"),
 ]
 
 
@@ -31,7 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--boxes", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--width", type=int, default=520)
+    parser.add_argument("--width", type=int, default=640)
     args = parser.parse_args()
 
     layout = kdb.Layout()
@@ -40,17 +62,39 @@ def main():
     layers = {}
     for index, (name, _) in enumerate(COLOURS):
         layers[name] = layout.layer(index + 1, 0, name)
+    right = 0.0
+    top_edge = 0.0
+    pins = []
     with open(args.boxes) as handle:
         for line in handle:
             kind, *numbers = line.split()
             if kind not in layers:
                 kind = "logic"
             x0, y0, x1, y1 = (float(value) for value in numbers)
+            if kind == "pin":
+                pins.append((x0, y0, x1, y1))
+                continue
             top.shapes(layers[kind]).insert(kdb.DBox(x0, y0, x1, y1))
+            right = max(right, x1)
+            top_edge = max(top_edge, y1)
+
+    # Clock pins, drawn larger than they are, and the legend
+    for x0, y0, x1, y1 in pins:
+        middle = (y0 + y1) / 2
+        top.shapes(layers["pin"]).insert(kdb.DBox(x1 - 4.0, middle - 1.5, x1 + 2.0, middle + 1.5))
+    top.shapes(layers["page"]).insert(kdb.DBox(0.0, 0.0, right + 120.0, top_edge))
+    row = 12.0
+    for number, (kind, label) in enumerate(LEGEND):
+        y = top_edge - 8.0 - number * row
+        top.shapes(layers[kind]).insert(kdb.DBox(right + 8.0, y, right + 16.0, y + 8.0))
+        top.shapes(layers["text"]).insert(kdb.DText(label, kdb.DTrans(right + 19.0, y + 1.0)))
 
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("default-text-size", "7")
+    view.set_config("text-font", "0")
     index = view.create_layout(True)
     view.active_cellview().layout().assign(layout)
     view.active_cellview().cell = view.active_cellview().layout().top_cell()

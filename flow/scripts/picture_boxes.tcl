@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[string match fakeram* $master]} {
     set kind macro
+  } elseif {[string match u_clock.* $name]} {
+    set kind clock
   } elseif {[string match scan_* $name]} {
     set kind scan
   } elseif {[regexp {^(DFF|SDF)} $master] && [regexp {^(g_bank\[\d\]|u_\w+)\.} $name -> unit]} {
@@ -24,6 +26,11 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   puts $file [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
+    [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
+}
+foreach port {core_clk scan_clk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  puts $file [format "pin %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
     [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
 }
 close $file
