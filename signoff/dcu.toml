@@ -15,6 +15,13 @@ gds = "build/flow/results/asap7/dcu/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Stagger group clocks of shift, generated from scan_clk at the group muxes
+[[timing.clock]]
+name = "scan_clk_g*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.01, 0.03]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/dcu_func.sdc"]

@@ -17,6 +17,8 @@ for {set group 1} {$group < 4} {incr group} {
   create_generated_clock -name scan_clk_g$group -source [get_ports scan_clk] -divide_by 1 \
     -combinational [get_pins u_clock.g_group\[$group\].u_group_mux/Y]
 }
+set_clock_uncertainty -setup 30 [get_clocks scan_clk_g*]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk_g*]
 
 source $sdc_dir/dcu_test_ports.sdc
 
