@@ -1,72 +1,396 @@
 Clarkston-DCU integration notes
 ===============================
 
-The GPU top places eight copies of ``dcu``. Each copy is one hard block with
-its own clock tree, power grid up to M9 and scan chains. This page lists what
-the top must provide and what it gets. ``make views`` writes the views into
-``build/views`` from the final database and checks them against each other.
-The timing models rest on the SRAMs' typical-only view with a 10% derate, so
-their SRAM arcs are estimates.
+The GPU top places eight instances of ``dcu``. Each is a hard block of
+154.440 x 233.280 um with its own clock tree, a power grid up to M9, twelve
+directory SRAMs and 16 scan chains. The top routes the snoop channels to the
+south edge, the cluster side to the north edge and the command processor to
+the west edge, brings the clocks, reset and test pins to the east edge, and
+feeds the block from bumps over its M9 straps.
 
-Hand-off views
---------------
+The block is not signed off yet, and every figure here names the run that
+made it. Run 8 is the last run that was routed and signed off, on the RTL
+before the freeze and on an older outline of 154.116 x 231.120 um. Run 11 is
+the run on the frozen RTL and outline with the redesigned clock tree. Its
+figures here come from its global-route database with parasitics estimated
+from the global route, and they are to be replaced by those of its final
+database. A figure that neither run gives is marked as still to be filled
+from run 11's final database.
+
+Pins
+----
+
+Signal pins sit on the die edge, on M5 at the north and south edges and on M4
+at the east and west edges. Pins are placed once, at the pin placement step
+of placement, and do not move afterwards, so the table gives run 11's pins.
+The port list and the meaning of every port are in the interface
+specification (Ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 50 8 24
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge
+   * - South
+     - M5
+     - ``snp0_*``, ``snp1_*``
+     - 88
+     - x = 2.1 to 56.8 um
+   * - North
+     - M5
+     - ``fill_*``, ``inv_*``
+     - 124
+     - x = 111.3 to 147.4 um
+   * - West
+     - M4
+     - ``cp_req_*``, ``cp_rsp_*``
+     - 135
+     - y = 88.2 to 145.1 um
+   * - East
+     - M4
+     - ``scan_en`` (y = 88.4 um), ``test_mode`` (90.1 um), ``scan_clk`` (90.8 um), ``core_clk`` (115.2 um), ``core_rst_n`` (118.1 um), ``scan_in``, ``scan_out``
+     - 37
+     - y = 88.2 to 118.1 um
+
+The supplies have no pins below M8. The abstract gives each supply net its
+straps on both mesh layers as pins, 1.6 um wide:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Note
-   * - GDS
-     - ``make final``
-     - Streamed from the routed database with the platform's layer map.
-   * - LEF abstract
-     - ``make views``
-     - Pins on their edges, obstructions on M1 to M7, power pins on M8 and M9.
-   * - Liberty timing model
-     - ``make views``
-     - One file per corner (SS, TT, FF), each written in a session with only that corner loaded, from the func constraints without the port driving cell. The models carry no OCV derate.
-   * - Netlist
-     - ``make views``
-     - The final netlist with scan chains.
-   * - SPEF
-     - ``make views``
-     - Extracted from the routed database. The kit's extraction rules have one RC corner, so one file serves every corner.
-   * - SDC
-     - committed
-     - ``flow/sdc/dcu_func.sdc``, ``dcu_shift.sdc`` and ``dcu_capture.sdc``.
-   * - Scan definition
-     - ``make views``
-     - The 16 chains as JSON (``dcu_scan_chains.json``) and as a table: stagger group, length, head and tail cells, lockup latch, retiming flop and the inversion of each chain.
+   * - Net
+     - M9 straps (north to south)
+     - M8 straps (east to west)
+   * - ``VDD``
+     - 12, centred at x = 8.36 um plus multiples of 12.5 um, from y = 2.15 to 231.13 um
+     - 18, centred at y = 8.36 um plus multiples of 12.5 um, from x = 4.98 to 146.66 um
+   * - ``VSS``
+     - 12, centred at x = 5.16 um plus multiples of 12.5 um, from y = 2.15 to 231.13 um
+     - 19, centred at y = 5.16 um plus multiples of 12.5 um, from x = 3.89 to 144.83 um
 
-Clocks and resets
------------------
+The abstract obstructs M1 to M7 over the whole block. M8 and M9 carry nothing
+but the supply mesh, so the abstract leaves them open between the straps and
+the top may route across the block there.
 
-``core_clk`` runs at 1.0 GHz and ``scan_clk`` at 200 MHz. They are asynchronous
-and meet only in the block's test clock mux, so the top times them apart. The
-block's clock latency from ``core_clk`` is given by its Liberty model, and the
-top's tree must allow for it when it balances the copies' port registers
-against its own flops.
+Port timing
+-----------
 
-``core_rst_n`` may be asserted asynchronously. It must be asserted together
-with the reset of the 16 clusters' descriptor caches and their invalidation
-logic, because a reset of the unit alone loses the directory while the caches
-keep their lines. After the release the unit clears its directory in 256
-cycles, and its ports stay not ready until then.
+The budget of a port is the top's share of the cycle, as the specification
+(Timing budgets) sets it. An input may arrive at the pin up to its budget
+after the clock edge, and an output leaves the block early enough that the
+top has its budget from the pin to its capturing register, setup included.
+The block keeps the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, in and out
+   * - Snoop channels
+     - ``core_clk``
+     - 500 ps
+   * - Fills, invalidations and acknowledges
+     - ``core_clk``
+     - 450 ps
+   * - Command channel
+     - ``core_clk``
+     - 350 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``scan_clk``
+     - 1.0 ns
+   * - Other ports and modes
+     - the mode's clock
+     - 20% of the period
+
+The clock edge in these budgets is the mean arrival of the clock at the
+block's registers at each corner, not the edge at the clock pin. The top must
+therefore balance its own registers against that mean, which is the block's
+insertion delay. For ``core_clk`` it is 498 ps at SS, 367 ps at TT and
+294 ps at FF in run 11 at global route (454, 334 and 267 ps in run 8). The
+constraints that come with the views name, for each port budget, the
+register whose clock arrival is nearest that mean (``-reference_pin``).
+
+The ports are timed with a ``BUFx2_ASAP7_75t_L`` driver and a 4 fF load. The
+timing models leave the driver out, since the top times its own, so a long
+wire at the top needs a buffer near the pin.
+
+In shift the scan ports are timed against ``scan_clk`` at the undelayed
+registers only: group 0, the lockup latches at the chain heads and the
+retiming flops at the chain tails. Groups 1 to 3 have clocks of their own in
+that mode, as described in the specification (Clocking and test).
+
+Clocks and modes
+----------------
+
+``core_clk`` runs at 1.0 GHz and ``scan_clk`` at 200 MHz. The two clocks are
+asynchronous and meet only in the block's test clock mux, so the top needs no
+paths between them through the block. ``test_mode`` and ``scan_en`` must be
+held low whenever ``core_clk`` runs in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Flops clocked by
+     - Constraints in the views
+   * - Functional
+     - 0
+     - 0
+     - ``core_clk``
+     - ``sdc/dcu_func.sdc``
+   * - Shift
+     - 1
+     - 1
+     - ``scan_clk``, group g delayed by g stagger steps
+     - ``sdc/dcu_shift.sdc``
+   * - Capture
+     - 1
+     - 0
+     - ``scan_clk``, undelayed
+     - ``sdc/dcu_capture.sdc``
+
+The constraints in the views are written from the mode files in
+``flow/sdc`` by OpenSTA's ``write_sdc``. They are self-contained, with every
+object and figure resolved, and name the database that they were written
+from.
+
+Reset
+-----
+
+``core_rst_n`` may be asserted asynchronously, and the block releases it
+through its own two-flop synchronizer. It must be asserted together with the
+reset of the 16 clusters' descriptor caches and their invalidation logic,
+because a reset of the unit alone loses the directory while the caches keep
+their lines (interface specification, Reset). After the release the unit
+clears its sharer sets in 256 cycles, and its ready outputs stay low until
+then. In test mode the pin drives the flops' reset directly.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be held low in functional operation. In test
-the tester follows the protocol in the interface specification: ``scan_clk``
-held low for one period around each capture pulse, and ``scan_en`` changed
-only in the window that protocol gives. The scan ports are timed against the
-undelayed ``scan_clk`` with 1.0 ns in and out.
+The tester drives ``test_mode``, ``scan_en``, ``scan_clk`` and the 16
+``scan_in`` pins, and reads the 16 ``scan_out`` pins, through the top. The
+protocol of the interface specification (Test) must hold at the block's pins,
+not only at the tester. Its timing rules are these:
+
+* ``scan_clk`` runs with a 5 ns period and a 50% duty cycle.
+* ``scan_clk`` is held low for two full periods (10 ns) before and after each
+  capture pulse.
+* ``scan_en`` changes only while ``scan_clk`` is held low, no earlier than
+  3.0 ns after the last falling edge of ``scan_clk`` and no later than 4.0 ns
+  before the next rising edge, which leaves a window of 3.0 ns.
+
+The interface specification gives the reasons for both limits. The top's
+routing of ``scan_clk`` and ``scan_en`` must keep their skew well inside the
+window. As an example, one capture runs as follows, counting from the rise of
+the last shift pulse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Event
+   * - 0
+     - last shift pulse rises
+   * - 2.5
+     - it falls
+   * - 5.5 to 8.5
+     - ``scan_en`` falls
+   * - 12.5 to 15.0
+     - capture pulse
+   * - 18.0 to 21.0
+     - ``scan_en`` rises
+   * - 25.0
+     - first shift pulse of the unload rises
+
+``make scan-sim`` applies both ends of the window, 3.0 ns after the fall and
+4.0 ns before the rise, with the stagger cells at their SS and at their FF
+delay. On run 11's global-route netlist every chain passed in all four
+cases.
+
+In shift, group g is clocked from ``scan_clk`` delayed by g stagger steps.
+In run 11 at global route the mean clock arrival of the four groups' flops
+was 369, 635, 1,112 and 1,558 ps after the ``scan_clk`` edge at TT, so
+groups 0 and 1 are only 266 ps apart at their flops although their group
+muxes are 408 ps apart. The latest group 3 flop saw its clock 2,361 ps after
+the edge at SS, inside the 2.5 ns high phase.
+
+Each chain of groups 1 to 3 starts with a lockup latch and ends with a
+retiming flop, both on the undelayed clock. The chains are written with the
+views in the form that test tools read: the SCANCHAINS section of
+``dcu_scan.def`` with the netlist ``dcu.v``. ``make scan-sim`` traces every
+chain of that DEF through the netlist and holds it to the flow's chain file.
+The table below is generated by ``make chain-doc`` from the views.
+
+.. include:: scan_chains.rst
 
 Power
 -----
 
-The block is fed from bumps at a 50 um pitch over its M9 straps. Its own static
-drop is held to 2.4% of the supply at the functional peak and in shift, which
-is 3% at 1.25 times the peak. The top's drop adds to it, so the budget between
-the package and the block's M9 must come out of the chip's total allowance.
+The block has one supply, VDD, and its ground, VSS, both brought up to the M9
+straps. The top feeds them from bumps on a 50 um pitch, with VSS offset by half
+a pitch in both directions. The IR drop is computed for bump centres at these
+positions, measured from the block's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bump centres
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 50, 100, 150 um, y = 50, 100, 150, 200 um
+     - 12
+     - 36, three on the one strap under each pad
+   * - VSS
+     - x = 25, 75, 125 um, y = 25, 75, 125, 175, 225 um
+     - 15
+     - 90, three on each of the two straps under each pad (84 in run 8)
+
+A pad is 16 um wide, and each bump feeds the straps of its net under the pad at
+three points 6 um apart. ``flow/power_sources.py`` prints these points for
+sign-off. The top must place the block on its bump grid in this phase, or give
+the actual bump positions so the drop can be computed again. The VDD bumps
+at x = 150 um overhang the east edge by 3.6 um.
+
+The IR limit of the block is its own static drop per rail, 3% of the supply
+at 1.25 times the functional peak, given in the specification (Power grid and
+IR drop). Sign-off checks the equivalent 2.4% at the peak, at TT (0.70 V),
+with ideal supplies at the feed points. Sign-off ran both power cases on run
+8's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Activity
+     - Power
+     - VDD drop
+     - VSS rise
+   * - Functional
+     - ``test=workload`` from 3,460 to 4,460 ns, the 1,000-cycle window of the heap-rewrite burst with 99.6 snoop lookups and 100 invalidations per 100 cycles. Each SRAM draws its Liberty power plus 4 mW.
+     - 93.9 mW, of which 82.1 mW in the SRAMs
+     - 2.30%, 16.1 mV
+     - 0.96%, 6.7 mV
+   * - Functional at 1.25 times
+     - the same, scaled
+     - 117.3 mW
+     - 2.87%, 20.1 mV
+     - 1.20%, 8.4 mV
+   * - Shift
+     - ``test=shift`` from 548.5 to 2,099.5 ns, 300 shift pulses and 3 capture pulses at 5 ns. The SRAMs are disabled and draw their Liberty power at that activity.
+     - 25.9 mW
+     - 0.72%, 5.1 mV
+     - 0.34%, 2.4 mV
+
+Run 11's figures are to be filled from its sign-off. Static drop is linear in
+the load current, so the 1.25 times row is the functional row scaled. The
+worst VDD drop in the functional case sat at the bank 0 tag macro in the
+south-west corner (11.6, 44.1 um), 35 um from the nearest VDD bump, because no
+VDD bump column lies west of x = 50 um. The worst VSS rise sat at an SRAM
+clock buffer by the north edge (34.1, 228.4 um). In shift both sat at the
+same clock buffer of the snoop input (34.1, 79.1 um).
+
+Of the block's 3%, run 8 used 2.87% on VDD at 1.25 times the burst, which
+leaves 0.13 points. Everything between the chip's supply and the bumps
+(package, bumps and any redistribution above M9) is outside this figure and
+must fit in the chip's own allowance, which the specification does not give.
+The top should also allow for both rails at once. A cell sees the VDD drop
+plus the VSS rise at its own place, at most 4.1% (28.5 mV) at 1.25 times the
+burst in run 8, since the two worst points lie apart. Each block drew about
+134 mA in the burst (168 mA at 1.25 times), about 11 mA for each VDD bump on
+average.
+
+``make ir-report`` prints these figures from sign-off's output folders of the
+two power cases (``IR_FUNC`` and ``IR_SHIFT``, by default
+``build/signoff/dcu-func`` and ``build/signoff/dcu-shift``). It fails unless
+every chain cell toggles on at least 99% of its clock pulses in the shift
+case, which is the specification's shift case. ``make ir-report-bad`` shows it
+failing on broken copies of those folders.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into ``build/views``
+(``FINAL_ODB`` and ``VIEWS`` name others) and checks them against each other
+and against the sessions that wrote them. Each timing model is written in an
+OpenROAD session of its own with one mode and one corner loaded, because with
+several corners loaded the fast model gets the slow clock-to-output. The
+status below is that of run 11 at global route. The final database's status
+is still to be filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - View
+     - Files
+     - Status (run 11 at global route)
+   * - GDS
+     - ``dcu.gds``
+     - Copied from the final database's stream, which does not exist yet.
+   * - LEF abstract
+     - ``dcu.lef``
+     - Check passes: 384 signal pins on their edges, obstructions on M1 to M7 only, VDD and VSS on M8 and M9.
+   * - Timing models
+     - ``dcu_MODE_CORNER.lib`` for the modes ``func``, ``shift`` and ``capture`` and the corners ``slow``, ``typical`` and ``fast``
+     - Every clock-to-output arc lies 1.4% to 2.0% above the arrival that the model's own session measured, inside the check's 3%. The check fails because the parasitics are estimated.
+   * - Netlists
+     - ``dcu.v``, ``dcu_pg.v`` (with supplies)
+     - The scan simulation passes on ``dcu.v``. 46 nets of the clock tree carry the name of the buffer that drives them, which Verilog does not allow, so the views rename them with ``_net`` added, in the netlists and the SPEF alike.
+   * - SPEF
+     - ``dcu_slow.spef``, ``dcu_typical.spef``, ``dcu_fast.spef``
+     - The kit has one set of extraction rules, so the three files are one extraction. None is written before detailed routing.
+   * - Constraints
+     - ``sdc/dcu_func.sdc``, ``sdc/dcu_shift.sdc``, ``sdc/dcu_capture.sdc``
+     - Check passes: self-contained, every object in the netlist, each mode's case analysis present.
+   * - Scan chains
+     - ``dcu_scan.def``, ``dcu_scan_chains.json``, ``dcu_scan_chains.csv``, ``dcu_scan_chains.rst``
+     - The scan simulation traces the DEF's 16 chains through the netlist without a difference and passes every chain.
+
+The models carry no OCV derate, so the top applies its own. Their headers say
+what they rest on. Three points need care:
+
+* The shift models have no arcs for the outputs that only the delayed groups
+  launch in that mode (60 in run 11), since a model arc starts at a clock
+  pin. Those outputs carry no test data in shift.
+* In shift the models hold ``scan_en`` through what it drives, the stagger
+  select and the SRAM chip enables, instead of on its port. With the port
+  held at 1, OpenSTA takes the clock gates' conditional arc, which passes only
+  the falling clock edge, and 10,583 of 11,181 registers see no rising shift
+  clock (run 11 at global route). The mode's own constraints still hold the
+  port, so timing read from ``sdc/dcu_shift.sdc`` has the same gap.
+* The capture models' ``scan_en`` arcs end at the SRAM chip enables among
+  other pins (12 SRAM pins on port paths), so they rest on the SRAM view.
+
+Estimates
+---------
+
+These figures rest on estimates, not on measured or characterized data:
+
+* SRAM timing. The macros have only a typical view, and every corner uses it
+  with a 10% derate (specification, Timing budgets). Every SRAM arc in sign-off's
+  timing, and the capture models' ``scan_en`` arcs, are estimates.
+* Parasitics before the final database. Every run 11 timing figure here rests
+  on parasitics estimated from the global route.
+* SRAM power. The kit's model gives the SRAMs' Liberty power, and the
+  functional case adds the specification's 4 mW to every SRAM, so the
+  functional power and drop are estimates.
+* Activity. Sign-off simulates the final netlist without cell delays, so
+  glitch power is left out.
+* Shift activity. The specification's shift case toggles every flop on each
+  shift pulse. In run 8's shift run the chain flops toggled on 0.87 of their
+  clock pulses on average, and only 890 of 11,079 chain cells on 99% or more,
+  because the 300 counted pulses do not fill the chains of up to 723 bits with
+  the alternating pattern and three captures fall inside them. The shift
+  power and drop of run 8 are therefore below the specification's case.
+* IR drop. It is static, at TT, with ideal supplies at the feed points.
+  Dynamic drop and the package are not analysed.

@@ -203,51 +203,75 @@ FINAL_GDS ?= $(patsubst %.odb,%.gds,$(FINAL_ODB))
 VIEWS ?= $(DCU_ROOT)/build/views
 VIEW_DIR = $(abspath $(VIEWS))
 VIEW_CORNERS = slow typical fast
-VIEW_SDC = dcu_common dcu_func_ports dcu_test_ports dcu_func dcu_shift dcu_capture dcu_view
+VIEW_MODES = func shift capture
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_DIR)/dcu_$(mode)_%.lib))
+VIEW_JOBS ?= 3
 VIEW_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
 FINAL_CHECKS = $(DCU_ROOT)/build/final-checks
 
-.PHONY: views view-files views-check views-check-bad final-checks final-checks-bad
+.PHONY: views view-files views-check views-check-bad chain-doc final-checks final-checks-bad
 
-# The three corners run side by side, one thread each.
+# Each session runs on one thread, VIEW_JOBS of them side by side.
 views:
-	$(MAKE) --no-print-directory -f $(DCU_ROOT)/flow/flow.mk -j 3 view-files
+	$(MAKE) --no-print-directory -f $(DCU_ROOT)/flow/flow.mk -j $(VIEW_JOBS) view-files
 	$(MAKE) --no-print-directory -f $(DCU_ROOT)/flow/flow.mk views-check
 
-view-files: $(VIEW_DIR)/dcu.lef $(VIEW_CORNERS:%=$(VIEW_DIR)/dcu_%.lib) \
-	$(VIEW_DIR)/dcu_scan_chains.txt $(VIEW_SDC:%=$(VIEW_DIR)/sdc/%.sdc) \
+view-files: $(VIEW_DIR)/dcu.lef $(VIEW_MODELS) $(VIEW_MODES:%=$(VIEW_DIR)/sdc/dcu_%.sdc) \
+	$(VIEW_DIR)/dcu_scan.def $(VIEW_DIR)/dcu_scan_chains.rst \
 	$(if $(filter 6_final.odb,$(notdir $(FINAL_ODB))),$(VIEW_DIR)/dcu.gds)
 
-# Abstract, netlists with and without supplies, and the SPEF
-$(VIEW_DIR)/dcu.lef: $(FINAL_ODB) $(DCU_ROOT)/flow/scripts/views_layout.tcl
+# Abstract, netlists with and without supplies, and the SPEF of each corner
+$(VIEW_DIR)/dcu.lef: $(FINAL_ODB) $(DCU_ROOT)/flow/scripts/views_layout.tcl $(DCU_ROOT)/flow/scripts/views_names.tcl
 	mkdir -p $(VIEW_DIR)
 	cd $(VIEW_DIR) && DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
 		$(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_layout.tcl > $(VIEW_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(VIEW_DIR)/layout.log; exit 1; }
-	grep '^Parasitics' $(VIEW_DIR)/layout.log
+	grep -E '^(Abstract|Netlist|Parasitics)' $(VIEW_DIR)/layout.log
 
 $(VIEW_DIR)/dcu.v: $(VIEW_DIR)/dcu.lef
 
-# Timing models, one session a corner
-$(VIEW_DIR)/dcu_%.lib: $(VIEW_DIR)/dcu.lef $(DCU_ROOT)/flow/scripts/views_timing.tcl \
+# Timing models, one session for each mode and corner (dcu_func_slow.lib)
+$(VIEW_DIR)/dcu_%.lib: $(VIEW_DIR)/dcu.lef $(SCAN_CHAINS) $(DCU_ROOT)/flow/scripts/views_timing.tcl \
 		$(wildcard $(DCU_ROOT)/flow/sdc/*.sdc)
-	DCU_ROOT=$(DCU_ROOT) DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) DCU_CORNER=$* \
-		FLOW_HOME=$(FLOW_HOME) $(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_timing.tcl \
+	DCU_ROOT=$(DCU_ROOT) DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) \
+		DCU_MODE=$(word 1,$(subst _, ,$*)) DCU_CORNER=$(word 2,$(subst _, ,$*)) \
+		DCU_SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) FLOW_HOME=$(FLOW_HOME) \
+		$(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_timing.tcl \
 		> $(VIEW_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/timing_$*.log; exit 1; }
 	grep -E '^(Corner|worst slack)' $(VIEW_DIR)/timing_$*.log
 
-# Mode constraints, chains and layout
-$(VIEW_DIR)/sdc/%.sdc: $(DCU_ROOT)/flow/sdc/%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+# Mode constraints as the top reads them
+$(VIEW_DIR)/sdc/dcu_%.sdc: $(VIEW_DIR)/dcu.lef $(DCU_ROOT)/flow/scripts/views_sdc.tcl \
+		$(wildcard $(DCU_ROOT)/flow/sdc/*.sdc)
+	DCU_ROOT=$(DCU_ROOT) DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) DCU_MODE=$* \
+		FLOW_HOME=$(FLOW_HOME) $(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_sdc.tcl \
+		> $(VIEW_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1; }
+	grep '^SDC' $(VIEW_DIR)/sdc_$*.log
 
+# Scan chains: the chain file, its DEF SCANCHAINS section read into the
+# database and written out again, and the chain and group tables
 $(VIEW_DIR)/dcu_scan_chains.json: $(SCAN_CHAINS)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/dcu_scan_chains.txt: $(VIEW_DIR)/dcu_scan_chains.json $(DCU_ROOT)/scripts/chain_table.py
-	$(PYTHON) $(DCU_ROOT)/scripts/chain_table.py $< $@
+$(VIEW_DIR)/dcu_scan_section.def: $(VIEW_DIR)/dcu_scan_chains.json $(DCU_ROOT)/scripts/chain_table.py
+	$(PYTHON) $(DCU_ROOT)/scripts/chain_table.py --chains $(SCAN_CHAINS) --def $@
+
+$(VIEW_DIR)/dcu_scan.def: $(VIEW_DIR)/dcu_scan_section.def $(FINAL_ODB) $(DCU_ROOT)/flow/scripts/views_scan.tcl
+	DCU_ODB=$(abspath $(FINAL_ODB)) DCU_VIEWS=$(VIEW_DIR) DCU_SCAN_SECTION=$< \
+		$(VIEW_OPENROAD) $(DCU_ROOT)/flow/scripts/views_scan.tcl > $(VIEW_DIR)/scan_def.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/scan_def.log; exit 1; }
+	grep '^Scan' $(VIEW_DIR)/scan_def.log
+
+$(VIEW_DIR)/dcu_scan_chains.rst: $(VIEW_DIR)/dcu_scan_chains.json $(VIEW_CORNERS:%=$(VIEW_DIR)/dcu_shift_%.lib) \
+		$(DCU_ROOT)/scripts/chain_table.py
+	$(PYTHON) $(DCU_ROOT)/scripts/chain_table.py --chains $(SCAN_CHAINS) \
+		--groups $(VIEW_CORNERS:%=$(VIEW_DIR)/dcu_shift_%.arrival) --csv $(VIEW_DIR)/dcu_scan_chains.csv --rst $@
+
+# The chain and group tables of the integration notes, from these views
+chain-doc: $(VIEW_DIR)/dcu_scan_chains.rst
+	cp $< $(DCU_ROOT)/doc/scan_chains.rst
 
 $(VIEW_DIR)/dcu.gds: $(FINAL_GDS)
 	mkdir -p $(VIEW_DIR)
@@ -256,8 +280,12 @@ $(VIEW_DIR)/dcu.gds: $(FINAL_GDS)
 views-check:
 	$(OPENROAD_PYTHON) $(DCU_ROOT)/scripts/check_views.py --views $(VIEW_DIR) 2>&1 | tee $(VIEW_DIR)/check.log
 
-# The view check must fail on views broken on purpose: the fast model with
-# the slow timing, pins off their edge or turned round, and no M9 supply pin.
+# The view check must fail on views broken on purpose: a model with another
+# corner's timing, an arc moved, a pin dropped, model headers that leave out
+# what the models rest on, pins off their edge or turned round, supply pins
+# and obstructions on the wrong layers, a case analysis gone, two chain
+# elements swapped in the scan DEF, and a model, a SPEF, an SDC and the GDS
+# missing.
 VIEWS_BAD = $(VIEW_DIR)/bad
 
 views-check-bad: view-files
@@ -318,34 +346,70 @@ final-checks-bad: $(VIEW_DIR)/dcu.v
 	done < $(FINAL_BAD_CASE)/expected.txt
 	grep -E '^(FAIL|step FAIL|xcheck: (FAIL|cycle))' $(FINAL_BAD)/checks.log
 
-# Scan simulation through every chain of the routed netlist, at both ends of
-# the scan_en window and at the SS and FF stagger (SCAN_NETLIST=path for a
-# netlist, otherwise one is written from SCAN_ODB)
+# Scan simulation through every chain of the hand-off netlist, at both ends
+# of the scan_en window and at the SS and FF stagger. The chains of the scan
+# DEF, written with the same views, are traced in the netlist and held to the
+# chain file. SCAN_NETLIST= (empty) writes a netlist from SCAN_ODB instead.
 .PHONY: scan-sim scan-sim-bad
 SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
-SCAN_NETLIST ?=
+SCAN_NETLIST ?= $(VIEW_DIR)/dcu.v
+SCAN_DEF ?= $(VIEW_DIR)/dcu_scan.def
 SCAN_SIM_WORK ?= $(DCU_ROOT)/build/scan-sim/run
 SCAN_SIM_JOBS ?= 3
 SCAN_SIM = $(PYTHON) $(DCU_ROOT)/scripts/scan_sim.py --odb $(SCAN_ODB) --jobs $(SCAN_SIM_JOBS) \
 	$(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
 
-scan-sim:
+scan-sim: $(SCAN_DEF) $(SCAN_NETLIST)
 	mkdir -p $(SCAN_SIM_WORK)
-	$(SCAN_SIM) --chains $(SCAN_CHAINS) --work $(SCAN_SIM_WORK) 2>&1 | tee $(SCAN_SIM_WORK)/scan_sim.log
+	$(SCAN_SIM) --chains $(SCAN_CHAINS) --scan-def $(SCAN_DEF) --work $(SCAN_SIM_WORK) 2>&1 \
+		| tee $(SCAN_SIM_WORK)/scan_sim.log
 
-# The scan simulation must fail on a chain file broken on purpose: two flops
-# of chain 5 swapped and the inversion of chain 12 flipped. The FF corner alone
-# is run, with both ends of the window.
+# The scan simulation must fail on a chain file and a scan DEF broken on
+# purpose: in the chain file two flops of chain 5 swapped and the inversion of
+# chain 12 flipped, in the DEF two flops of chain 9 swapped and chain 2 ending
+# at the next chain's port. The FF corner alone is run, with scan_clk held low
+# 0.5 ns short of the protocol, so that the late scan_en changes miss the end
+# of their window.
 SCAN_SIM_BAD = $(SCAN_SIM_WORK)-bad
 SCAN_SIM_BAD_CASE = $(DCU_ROOT)/tests/scan
 
-scan-sim-bad:
+scan-sim-bad: $(SCAN_DEF) $(SCAN_NETLIST)
 	mkdir -p $(SCAN_SIM_BAD)
 	$(PYTHON) $(SCAN_SIM_BAD_CASE)/break_chains.py $(SCAN_CHAINS) $(SCAN_SIM_BAD)/dcu_scan_chains.json
-	if $(SCAN_SIM) --corners ff --chains $(SCAN_SIM_BAD)/dcu_scan_chains.json --work $(SCAN_SIM_BAD) \
-		> $(SCAN_SIM_BAD)/scan_sim.log 2>&1; then \
-		echo "scan-sim passed a broken chain file"; exit 1; fi
+	$(PYTHON) $(SCAN_SIM_BAD_CASE)/break_def.py $(SCAN_DEF) $(SCAN_SIM_BAD)/dcu_scan.def
+	if $(SCAN_SIM) --corners ff --held-low 9.5 --chains $(SCAN_SIM_BAD)/dcu_scan_chains.json \
+		--scan-def $(SCAN_SIM_BAD)/dcu_scan.def \
+		--work $(SCAN_SIM_BAD) > $(SCAN_SIM_BAD)/scan_sim.log 2>&1; then \
+		echo "scan-sim passed a broken chain file, scan DEF and capture timing"; exit 1; fi
 	while read -r expected; do \
 		grep -qE "$$expected" $(SCAN_SIM_BAD)/scan_sim.log || { echo "missing failure: $$expected"; exit 1; }; \
 	done < $(SCAN_SIM_BAD_CASE)/expected.txt
 	grep -E 'FAIL' $(SCAN_SIM_BAD)/scan_sim.log
+
+# Power and IR figures of both power cases from sign-off's output folders,
+# with the flop toggles of the shift case counted along the chains
+.PHONY: ir-report ir-report-bad
+IR_FUNC ?= $(DCU_ROOT)/build/signoff/dcu-func
+IR_SHIFT ?= $(DCU_ROOT)/build/signoff/dcu-shift
+IR_REPORT_DIR = $(DCU_ROOT)/build/ir-report
+IR_REPORT = $(PYTHON) $(DCU_ROOT)/scripts/ir_report.py --chains $(SCAN_CHAINS)
+
+ir-report:
+	mkdir -p $(IR_REPORT_DIR)
+	$(IR_REPORT) $(IR_FUNC) $(IR_SHIFT) | tee $(IR_REPORT_DIR)/ir_report.txt
+
+# The report must fail on broken copies of the same folders: a rail's solver
+# log gone, the IR check in error, an unreadable drop and a flop that never
+# toggles in shift.
+IR_BAD = $(IR_REPORT_DIR)/bad
+IR_BAD_CASES = no-vss-log ir-error drop-unread flop-still
+
+ir-report-bad:
+	rm -rf $(IR_BAD)
+	$(PYTHON) $(DCU_ROOT)/tests/ir/make_bad.py $(IR_FUNC) $(IR_SHIFT) $(SCAN_CHAINS) $(IR_BAD)
+	if $(IR_REPORT) $(IR_BAD_CASES:%=$(IR_BAD)/%) > $(IR_REPORT_DIR)/bad.log 2>&1; then \
+		echo "ir report passed broken sign-off output"; exit 1; fi
+	while read -r expected; do \
+		grep -qE "$$expected" $(IR_REPORT_DIR)/bad.log || { echo "missing failure: $$expected"; exit 1; }; \
+	done < $(DCU_ROOT)/tests/ir/expected.txt
+	grep -E '^(FAIL|MISSING)' $(IR_REPORT_DIR)/bad.log

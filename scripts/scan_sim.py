@@ -19,10 +19,15 @@ CHAINS = 16
 SRAMS = 12
 FLUSH_EXTRA = 64
 
-# Captures of each run, with scan_en moved this long after the last scan_clk
-# fall (ns): the earliest the protocol allows, then the latest, 1 ns before the
-# next rise of a 5 ns period after the dead one
-WINDOWS = (("early", 2.5), ("late", 6.5))
+# Test protocol (ns)
+# scan_clk is held low for two full periods from the fall before each capture
+# pulse to the pulse and from its fall to the next rise, and scan_en moves no
+# earlier than 3.0 ns after that fall and no later than 4.0 ns before that
+# rise. Each run captures once at each end of the window.
+HELD_LOW = 10.0
+SCAN_EN_AFTER_FALL = 3.0
+SCAN_EN_BEFORE_RISE = 4.0
+WINDOWS = (("early", SCAN_EN_AFTER_FALL), ("late", HELD_LOW - SCAN_EN_BEFORE_RISE))
 STAGGER_NAME = re.compile(r"^u_clock\.g_step\[(\d+)\]\.g_cell\[(\d+)\]\.u_delay$")
 KIT_FILES = ("SIMPLE", "INVBUF", "AO", "OA", "SEQ")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -144,7 +149,140 @@ def read_chains(path):
     return sorted(chains, key=lambda chain: chain["chain"])
 
 
-def build_chains(chains, instances):
+# Scan DEF
+
+def read_scan_def(path):
+    """Chains of a DEF SCANCHAINS section as {name: {"start", "stop", "partition", "ordered", "floating"}},
+    each start and stop a (component or PIN, pin) pair and each list element an (instance, in, out) triple"""
+    text = open(path).read()
+    section = re.search(r"^\s*SCANCHAINS\s+(\d+)\s*;(.*?)^\s*END\s+SCANCHAINS", text, re.S | re.M)
+    if section is None:
+        raise ScanSimError(f"{path} has no SCANCHAINS section")
+    text = re.sub(r"#[^\n]*", "", section.group(2))
+    chains = {}
+    for statement in text.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ScanSimError(f"{path}: cannot read the scan chain statement '{' '.join(words[:6])}'")
+        chain = {"start": None, "stop": None, "partition": None, "ordered": [], "floating": []}
+        index = 2
+        keyword = None
+        while index < len(words):
+            word = words[index]
+            if word == "+":
+                keyword = words[index + 1]
+                index += 2
+                if keyword in ("START", "STOP"):
+                    point = words[index]
+                    pin = words[index + 1] if index + 1 < len(words) and words[index + 1] != "+" else None
+                    chain[keyword.lower()] = (point.replace("\\", ""), pin)
+                    index += 2 if pin is not None else 1
+                elif keyword == "PARTITION":
+                    chain["partition"] = words[index]
+                    index += 1
+                elif keyword in ("ORDERED", "FLOATING"):
+                    chain[keyword.lower()].append([])
+                elif keyword != "COMMONSCANPINS":
+                    raise ScanSimError(f"{path}: chain {words[1]}: keyword {keyword} is not read")
+                continue
+            if keyword in ("ORDERED", "FLOATING"):
+                element = [word.replace("\\", ""), None, None]
+                index += 1
+                while index < len(words) and words[index] == "(":
+                    end = words.index(")", index)
+                    if words[index + 1] == "IN":
+                        element[1] = words[index + 2]
+                    elif words[index + 1] == "OUT":
+                        element[2] = words[index + 2]
+                    index = end + 1
+                chain[keyword.lower()][-1].append(tuple(element))
+            else:
+                index += 1
+        if words[1] in chains:
+            raise ScanSimError(f"{path}: chain {words[1]} appears twice")
+        chains[words[1]] = chain
+    if len(chains) != int(section.group(1)):
+        raise ScanSimError(f"{path}: SCANCHAINS {section.group(1)} announces {section.group(1)} chains and holds {len(chains)}")
+    return chains
+
+
+def compare_scan_def(scan_def, chains):
+    """Differences between the chains of a scan DEF and the chain file, in shift order"""
+    problems = []
+    by_port = {}
+    for name, chain in scan_def.items():
+        start = chain["start"]
+        if start is None or start[0] != "PIN":
+            problems.append(f"DEF chain {name} starts at no scan_in port")
+            continue
+        by_port[start[1]] = (name, chain)
+    if len(scan_def) != len(chains):
+        problems.append(f"DEF holds {len(scan_def)} chains, the chain file {len(chains)}")
+    for entry in sorted(chains, key=lambda item: item["chain"]):
+        number = entry["chain"]
+        if entry["scan_in"] not in by_port:
+            problems.append(f"DEF chain {number}: no chain starts at {entry['scan_in']}")
+            continue
+        name, chain = by_port[entry["scan_in"]]
+        if chain["stop"] != ("PIN", entry["scan_out"]):
+            problems.append(f"DEF chain {number}: ends at {' '.join(filter(None, chain['stop'] or ('nothing',)))}, "
+                            f"not {entry['scan_out']}")
+        if chain["partition"] != f"group_{entry['group']}":
+            problems.append(f"DEF chain {number}: partition {chain['partition']}, the chain file gives group {entry['group']}")
+        if chain["floating"] or len(chain["ordered"]) != 1:
+            problems.append(f"DEF chain {number}: {len(chain['floating'])} floating and {len(chain['ordered'])} ordered "
+                            f"lists, not one ordered list")
+        listed = [element for ordered in chain["ordered"] for element in ordered]
+        expected = ([(entry["lockup"], "D", "Q")] if entry["lockup"] else []) \
+            + [(flop, "SI", "QN") for flop in entry["flops"]] \
+            + ([(entry["retime"], "D", "QN")] if entry["retime"] else [])
+        if len(listed) != len(expected):
+            problems.append(f"DEF chain {number}: {len(listed)} elements, the chain file {len(expected)}")
+        for position, (found, wanted) in enumerate(zip(listed, expected)):
+            if found != wanted:
+                problems.append(f"DEF chain {number} position {position}: {found[0]} ({found[1]} to {found[2]}), "
+                                f"the chain file has {wanted[0]} ({wanted[1]} to {wanted[2]})")
+                break
+    return problems
+
+
+def def_chains(scan_def):
+    """The chains of a scan DEF as chain file entries, numbered by their scan_in
+    port, for the same netlist trace as the chain file. DEF carries no inversion."""
+    entries = []
+    problems = []
+    roles = {("D", "Q"): "lockup", ("SI", "QN"): "flop", ("D", "QN"): "retime"}
+    for name, chain in sorted(scan_def.items()):
+        start, stop = chain["start"] or (None, None), chain["stop"] or (None, None)
+        number = re.fullmatch(r"scan_in\[(\d+)\]", start[1] or "") if start[0] == "PIN" else None
+        partition = re.fullmatch(r"group_(\d)", chain["partition"] or "")
+        if number is None or stop[0] != "PIN" or partition is None or len(chain["ordered"]) != 1:
+            problems.append(f"DEF chain {name}: not a chain from a scan_in port to a PIN in one group and one "
+                            f"ordered list")
+            continue
+        entry = {"chain": int(number.group(1)), "group": int(partition.group(1)), "scan_in": start[1],
+                 "scan_out": stop[1], "lockup": "", "retime": "", "flops": []}
+        listed = chain["ordered"][0]
+        for position, (instance, pin_in, pin_out) in enumerate(listed):
+            role = roles.get((pin_in, pin_out))
+            if role == "lockup" and position == 0:
+                entry["lockup"] = instance
+            elif role == "retime" and position == len(listed) - 1:
+                entry["retime"] = instance
+            elif role == "flop":
+                entry["flops"].append(instance)
+            else:
+                problems.append(f"DEF chain {name} position {position}: {instance} ({pin_in} to {pin_out}) "
+                                f"is no lockup latch, scan flop or retiming flop in its place")
+        entry["length"] = len(entry["flops"])
+        entry["bits"] = len(entry["flops"]) + (1 if entry["retime"] else 0)
+        entries.append(entry)
+    return entries, problems
+
+
+def build_chains(chains, instances, inversion=True):
     """Elements of each chain from scan_in to scan_out with the inversion
     parity from scan_in to each element's input, taken from the netlist"""
     driver_of = drivers(instances)
@@ -154,6 +292,8 @@ def build_chains(chains, instances):
     for chain in chains:
         number = chain["chain"]
         group = chain["group"]
+        port_in = chain.get("scan_in", f"scan_in[{number}]")
+        port_out = chain.get("scan_out", f"scan_out[{number}]")
         flops = list(chain["flops"])
         if chain["length"] != len(flops):
             problems.append(f"chain {number}: length {chain['length']} but {len(flops)} flops")
@@ -168,13 +308,13 @@ def build_chains(chains, instances):
                 raise ScanSimError(f"chain {number}: {name} is not in the netlist")
 
         # Head
-        expected = ("port", f"scan_in[{number}]")
+        expected = ("port", port_in)
         head_parity = 0
         if chain["lockup"]:
             lockup_pins = instances[chain["lockup"]][1]
             source, head_parity = trace(lockup_pins["D"], driver_of, instances, ports_in)
             if source != expected:
-                problems.append(f"chain {number}: lockup {chain['lockup']} is fed from {source[0]}, not scan_in[{number}]")
+                problems.append(f"chain {number}: lockup {chain['lockup']} is fed from {source[0]}, not {port_in}")
             expected = (chain["lockup"], "Q")
 
         # Links
@@ -197,15 +337,14 @@ def build_chains(chains, instances):
             expected = (name, "QN")
 
         # Tail
-        out_net = f"scan_out[{number}]"
-        source, tail = trace(out_net, driver_of, instances, set())
+        source, tail = trace(port_out, driver_of, instances, set())
         if source != expected:
-            problems.append(f"chain {number}: scan_out[{number}] is driven from {source[0]}, not {expected[0]}")
+            problems.append(f"chain {number}: {port_out} is driven from {source[0]}, not {expected[0]}")
         netlist_inverted = parities[-1] ^ 1 ^ tail
-        if netlist_inverted != int(chain["inverted"]):
+        if inversion and netlist_inverted != int(chain["inverted"]):
             problems.append(f"chain {number}: the netlist inverts {bool(netlist_inverted)}, the chain file says {chain['inverted']}")
         structure.append({"chain": number, "group": group, "elements": elements, "parity": parities,
-                          "inverted": int(chain["inverted"])})
+                          "inverted": int(chain.get("inverted", netlist_inverted))})
     return structure, problems
 
 
@@ -449,6 +588,7 @@ def main():
     parser.add_argument("--netlist", default="", help="gate netlist of dcu; written from --odb when not given")
     parser.add_argument("--odb", default="", help="database to write the netlist from")
     parser.add_argument("--chains", required=True, help="chain definition written by the flow")
+    parser.add_argument("--scan-def", required=True, help="DEF with the SCANCHAINS section of the same database")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--corners", default="ss,ff")
@@ -456,6 +596,9 @@ def main():
     parser.add_argument("--wire-load", type=float, default=0.5, help="wire load of a stagger cell, fF")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each simulation")
+    parser.add_argument("--held-low", type=float, default=HELD_LOW,
+                        help="low time of scan_clk around a capture given to the testbench, ns; "
+                             "anything but the protocol's fails")
     args = parser.parse_args()
     started = time.time()
     failures = []
@@ -494,7 +637,7 @@ def simulate(args):
         if not os.path.isfile(netlist):
             raise ScanSimError(f"openroad wrote no netlist from {args.odb}")
         note(f"netlist written from {args.odb}")
-    for path in (netlist, args.chains):
+    for path in (netlist, args.chains, args.scan_def):
         if not os.path.isfile(path):
             raise ScanSimError(f"missing file {path}")
     instances = read_netlist(netlist)
@@ -503,6 +646,30 @@ def simulate(args):
     for problem in problems:
         note(problem)
     failures = [f"chain file differs from the netlist ({len(problems)} items)"] if problems else []
+
+    # The chains as test tools read them: traced in the netlist, then held to
+    # the chain file element by element
+    scan_def = read_scan_def(args.scan_def)
+    entries, traced = def_chains(scan_def)
+    for entry in entries:
+        missing = [name for name in [entry["lockup"], entry["retime"]] + entry["flops"] if name and name not in instances]
+        if missing:
+            traced.append(f"DEF chain {entry['chain']}: {len(missing)} cells are not in the netlist, {missing[0]} first")
+    if not any("not in the netlist" in problem for problem in traced):
+        traced += [f"DEF {problem}" for problem in build_chains(entries, instances, inversion=False)[1]]
+    for problem in traced:
+        note(problem)
+    note(f"scan DEF {args.scan_def}: {len(entries)} chains, {len(traced)} differences from the netlist: "
+         + ("FAIL" if traced or len(entries) != CHAINS else "PASS"))
+    if traced or len(entries) != CHAINS:
+        failures.append(f"scan DEF differs from the netlist ({len(traced)} items, {len(entries)} chains)")
+    def_problems = compare_scan_def(scan_def, chains)
+    for problem in def_problems:
+        note(problem)
+    note(f"scan DEF {args.scan_def}: {len(def_problems)} differences from the chain file: "
+         + ("FAIL" if def_problems else "PASS"))
+    if def_problems:
+        failures.append(f"scan DEF differs from the chain file ({len(def_problems)} items)")
     note(f"{len(instances)} cells, {CHAINS} chains of {min(len(c['elements']) for c in structure)} to {max(len(c['elements']) for c in structure)} bits")
 
     # Stagger cells and their delays
@@ -524,6 +691,10 @@ def simulate(args):
         corners[corner.lower()] = (rise, fall)
         note(f"{corner} stagger cell from {library}: rise {rise * 1000:.1f} ps, fall {fall * 1000:.1f} ps; "
              f"group 3 rise {line * rise:.3f} ns, fall {line * fall:.3f} ns after scan_clk")
+
+    note(f"capture: scan_clk held low {args.held_low:g} ns before and after each pulse, scan_en moved " + " and ".join(
+             f"{delay:g} ns after the fall, {args.held_low - delay:g} ns before the rise ({window})"
+             for window, delay in WINDOWS))
 
     srams = sorted(name for name, (cell_name, _) in instances.items() if cell_name.startswith("fakeram"))
     if len(srams) != SRAMS:
@@ -560,7 +731,8 @@ def simulate(args):
         if None in state:
             raise ScanSimError("a loaded state is not fully known")
         write_state(os.path.join(reference_dir, f"intended_{pattern}.txt"), state)
-        program += [f"deposit intended_{pattern}.txt", "capture 2.5", f"dump capture_{pattern}.txt"]
+        program += [f"deposit intended_{pattern}.txt", f"capture {WINDOWS[0][1]} {args.held_low}",
+                    f"dump capture_{pattern}.txt"]
     runs = {"reference": (reference_dir, program, 0.0, 0.0)}
 
     # One timed run for each corner, with a capture at each end of the scan_en window
@@ -576,7 +748,7 @@ def simulate(args):
             elif step[0] == "dump":
                 program.append(f"dump {step[1]}.txt")
             else:
-                program.append(f"capture {WINDOWS[step[1]][1]}")
+                program.append(f"capture {WINDOWS[step[1]][1]} {args.held_low}")
         runs[corner] = (corner_dir, program) + corners[corner]
 
     def simulate_one(item):
@@ -612,6 +784,19 @@ def simulate(args):
     for corner in args.corners.split(","):
         directory = runs[corner][0]
         log = open(os.path.join(directory, "sim.log")).read()
+
+        # The window ends as the testbench applied them, in capture order
+        applied = [tuple(float(value) for value in found) for found in re.findall(
+            r"^scan_sim_tb: capture scan_en fell ([\d.]+) ns after the fall and ([\d.]+) ns before the rise, "
+            r"rose ([\d.]+) ns after the fall and ([\d.]+) ns before the rise$", log, re.M)]
+        wanted = [(delay, HELD_LOW - delay, delay, HELD_LOW - delay) for _, delay in WINDOWS]
+        exact = len(applied) == len(wanted) and all(
+            abs(a - b) < 0.001 for found, goal in zip(applied, wanted) for a, b in zip(found, goal))
+        note(f"{corner} scan_en changes (after the fall, before the rise): "
+             + "; ".join(" ".join(f"{value:g}" for value in found) for found in applied)
+             + (": PASS" if exact else f": FAIL, expected {wanted}"))
+        if not exact:
+            failures.append(f"{corner}: scan_en not at the window ends")
         sram_errors = re.findall(r"^scan_sim_tb: SRAM.*$", log, re.M)
         note(f"{corner} SRAM chip enables low in shift ({len(srams)} macros): " + ("PASS" if not sram_errors else f"FAIL, {sram_errors[0]}"))
         if sram_errors:

@@ -90,23 +90,32 @@ module scan_sim_tb;
     end
   endtask
 
-  // Capture with a dead scan_clk period on either side, scan_en moved
-  // se_delay after the last fall. Called 5 ns after the last shift edge, it
-  // returns at the time of the next one.
-  task automatic capture(input real se_delay);
-    realtime last_edge;
-    last_edge = $realtime - 5.0;
-    #(last_edge + 2.5 + se_delay - $realtime);
+  // Capture with scan_clk held low for held_low from the last fall to the
+  // pulse and from the pulse's fall to the next rise, scan_en moved se_delay
+  // after each fall. Called 5 ns after the last shift edge, it returns at the
+  // time of the next one.
+  task automatic capture(input real se_delay, input real held_low);
+    realtime last_fall;
+    realtime fell;
+    realtime rose;
+    realtime pulse;
+    last_fall = $realtime - 2.5;
+    #(last_fall + se_delay - $realtime);
     scan_en = 1'b0;
-    #(last_edge + 10.0 - $realtime);
+    fell = $realtime;
+    #(last_fall + held_low - $realtime);
     scan_clk = 1'b1;
+    pulse = $realtime;
     #2.5;
     scan_clk = 1'b0;
     #(se_delay);
     scan_en = 1'b1;
-    #(last_edge + 18.5 - $realtime);
+    rose = $realtime;
+    #(pulse + 2.5 + held_low - 1.0 - $realtime);
     $fdisplay(sample_file, "%b", scan_out);
-    #(last_edge + 20.0 - $realtime);
+    #1.0;
+    $display("scan_sim_tb: capture scan_en fell %.3f ns after the fall and %.3f ns before the rise, rose %.3f ns after the fall and %.3f ns before the rise",
+             fell - last_fall, pulse - fell, rose - (pulse + 2.5), $realtime - rose);
   endtask
 
   // Put a state into every chain element with one shift-mode clock, the
@@ -140,6 +149,7 @@ module scan_sim_tb;
     integer program_file;
     int cycles;
     real offset;
+    real held_low;
 
     if (!$value$plusargs("program=%s", program_name) || !$value$plusargs("dir=%s", directory)) begin
       $display("scan_sim_tb: +program and +dir are required");
@@ -170,8 +180,8 @@ module scan_sim_tb;
         void'($fscanf(program_file, "%d", cycles));
         shift(cycles, 1'b1);
       end else if (command == "capture") begin
-        void'($fscanf(program_file, "%f", offset));
-        capture(offset);
+        void'($fscanf(program_file, "%f %f", offset, held_low));
+        capture(offset, held_low);
       end else if (command == "dump") begin
         void'($fscanf(program_file, "%s", argument));
         dump({directory, "/", argument});
