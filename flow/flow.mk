@@ -88,14 +88,17 @@ grt: cts $(FLOW_RESULTS)/route_inputs.stamp
 route: grt
 	$(ORFS) route
 
-# Timing ECO on the routed database: repair with extracted parasitics and
-# routing of the touched nets only. It writes 5_route.odb over the copy
-# that ORFS makes of 5_3_fillcell.odb, so the final stage starts from it.
+# Timing ECO on the routed database: threshold voltage swaps judged with
+# extracted parasitics, which leave the routing as it is. It writes
+# 5_route.odb over the copy that ORFS makes of 5_3_fillcell.odb, so the
+# final stage starts from it.
 eco: route $(FLOW_RESULTS)/eco.stamp
 
-$(FLOW_RESULTS)/eco.stamp: $(FLOW_RESULTS)/5_3_fillcell.odb $(DCU_ROOT)/flow/scripts/eco.tcl
+$(FLOW_RESULTS)/eco.stamp: $(FLOW_RESULTS)/5_3_fillcell.odb \
+		$(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,eco eco_extract eco_names)
+	$(ORFS) run RUN_SCRIPT=$(DCU_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(DCU_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -qE '^(ECO: no setup|ECO output, fast)' $(FLOW_LOGS)/5_4_eco.log
+	grep -q '^ECO output, fast' $(FLOW_LOGS)/5_4_eco.log
 	grep -E '^ECO' $(FLOW_LOGS)/5_4_eco.log
 	touch $@
 

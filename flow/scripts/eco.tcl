@@ -1,8 +1,8 @@
 # Timing ECO on the routed database
 
-# Setup and hold are judged with extracted parasitics at both corners, and
-# the failing paths are mended by threshold voltage swaps, which keep every
-# route.
+# Setup, hold and slew are judged with extracted parasitics at both
+# corners, and the misses are mended by threshold voltage swaps, which keep
+# every route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -12,17 +12,6 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# The extraction reaches timing only through a SPEF, read for each corner
-proc extract {} {
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
 }
 
 proc report_corners {title} {
@@ -36,27 +25,14 @@ proc report_corners {title} {
   }
 }
 
-# Net names
-# A Verilog netlist cannot hold a net and an instance of one name, and the
-# tree step names its balance and split buffers after their output nets.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "ECO: $renamed nets renamed apart from instances of the same name"
+source [file join [file dirname [info script]] eco_names.tcl]
 
-extract
-report_corners "ECO input"
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  puts "ECO: no setup or hold miss, the routed database is kept as it is."
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
+# Parasitics from eco_extract.tcl, read at each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+report_corners "ECO input"
 
 # Threshold voltage swaps
 # repair_timing on this routed database with the extracted SPEF stopped on
@@ -97,9 +73,39 @@ proc path_cells {end} {
   return $cells
 }
 
+# Slew: the driver of each pin over its Liberty limit becomes SLVT, whose
+# stronger drive gives a shorter transition
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+set drivers [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [$driver instance]] [$driver instance]
+  }
+}
+set swapped 0
+dict for {name inst} $drivers {
+  set faster [swapped_name [get_property $inst ref_name] 2]
+  if {$faster eq ""} {
+    set faster [swapped_name [get_property $inst ref_name] 1]
+  }
+  if {$faster ne "" && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    replace_cell $inst [lib_cell_named $faster]
+    incr swapped
+  }
+}
+puts "ECO slew: [dict size $drivers] drivers of pins over their limit, $swapped made faster"
+
 # Setup at SS: every cell on a failing path becomes SLVT, hold buffers aside,
 # since a faster hold buffer gives back the hold it was put in for
-set swapped 0
 for {set round 0} {$round < 6} {incr round} {
   set ends [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max 0]
@@ -160,6 +166,22 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
+
+# Lockup latch taps
+# The lockup latches' taps were set 20 ps ahead of the group 0 mean at FF,
+# which left some of them up to 67 ps ahead of the core_clk mean at SS,
+# past the 50 ps of port skew (run 11, first sign-off). Their tap buffers
+# become one step slower.
+set slowed 0
+foreach inst [get_cells -quiet lockup_clock_buffer_*] {
+  set slower [swapped_name [get_property $inst ref_name] -1]
+  if {$slower ne ""} {
+    replace_cell $inst [lib_cell_named $slower]
+    incr slowed
+  }
+}
+incr swapped $slowed
+puts "ECO lockup taps: $slowed tap buffers made slower"
 
 report_corners "ECO output"
 puts "ECO: $swapped threshold voltage swaps, routing unchanged"
