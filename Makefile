@@ -78,6 +78,33 @@ checks: xcheck floorplan-check cells-check stagger
 # database
 checks-bad: xcheck-bad floorplan-check-bad cells-check-bad scan-sim-bad final-checks-bad views-check-bad
 
+# Change of endpoint slack from global route to the routed, extracted
+# database, from which HOLD_SLACK_MARGIN is set. The two sessions run side
+# by side.
+HOLD_GRT ?= build/flow/results/asap7/dcu/base/5_1_grt
+HOLD_ROUTED ?= build/flow/results/asap7/dcu/base/6_final
+HOLD_DIR = build/hold-margin
+HOLD_SLACKS = DCU_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 1 flow/scripts/hold_margin.tcl
+
+.PHONY: hold-margin hold-margin-bad
+hold-margin:
+	mkdir -p $(HOLD_DIR)
+	DCU_ODB=$(HOLD_GRT).odb DCU_SDC=$(HOLD_GRT).sdc DCU_SLACKS=$(HOLD_DIR)/grt.tsv \
+		$(HOLD_SLACKS) > $(HOLD_DIR)/grt.log 2>&1 & grt=$$!; \
+	DCU_ODB=$(HOLD_ROUTED).odb DCU_SDC=$(HOLD_ROUTED).sdc DCU_SPEF=$(HOLD_ROUTED).spef \
+		DCU_SLACKS=$(HOLD_DIR)/routed.tsv $(HOLD_SLACKS) > $(HOLD_DIR)/routed.log 2>&1; routed=$$?; \
+	wait $$grt || { tail -5 $(HOLD_DIR)/grt.log; exit 1; }; \
+	[ $$routed -eq 0 ] || { tail -5 $(HOLD_DIR)/routed.log; exit 1; }
+	python3 scripts/hold_margin.py --global-route $(HOLD_DIR)/grt.tsv --routed $(HOLD_DIR)/routed.tsv \
+		| tee $(HOLD_DIR)/hold_margin.txt
+
+# The comparison must fail on a routed slack file cut short
+hold-margin-bad:
+	head -n -1 $(HOLD_DIR)/routed.tsv > $(HOLD_DIR)/routed_cut.tsv
+	if python3 scripts/hold_margin.py --global-route $(HOLD_DIR)/grt.tsv --routed $(HOLD_DIR)/routed_cut.tsv \
+		> $(HOLD_DIR)/bad.log 2>&1; then echo "hold margin passed a cut slack file"; exit 1; fi
+	grep -E '^(FAIL|MISSING)' $(HOLD_DIR)/bad.log
+
 # Everything CI runs, in order
 ci:
 	bash scripts/ci.sh
