@@ -114,8 +114,8 @@ The clocking and test sections were changed for closure (group clocks in
 shift, taps for the lockup latches, the tree steps), so they were reviewed
 again against the requirements alone, with ordinary shift and capture, the
 mode changes, the ``scan_en`` window and the budgets at SS and FF worked
-through. Rows marked open are not settled by a change and wait for the run
-named in the last column.
+through. The last column names what covers each row; run 11 is the routed
+run that sign-off judged.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ named in the last column.
    * - T1
      - In shift the lockup latch of a group 3 chain opens 2.5 ns after its rising edge, while the group 3 head captures up to 2.4 ns after it at SS. With 5% OCV on about 3.2 ns of clock path the hold margin of the latch-to-head path can fall below zero.
      - high
-     - Open. The stagger stays at seven cells a step, the fewest that keep 0.45 ns at TT. Sign-off times the lockup-to-head paths in shift with OCV at SS and FF.
+     - The stagger stays at seven cells a step, the fewest that keep 0.45 ns at TT, with group 3 at 2,284 ps at SS once routed. Sign-off times the lockup-to-head paths in shift with OCV, and run 11 met hold in shift at SS and FF.
      - sign-off ``hold/shift`` at SS and FF on run 11
    * - T2
      - The tree steps said that the lockup latches and retiming flops are fed from their own group's tree, but they run on the undelayed clock.
@@ -139,8 +139,8 @@ named in the last column.
    * - T3
      - A group 0 chain head at the earliest flop and a tail at the latest can lie the group's whole skew from the mean, against 50 ps of port skew in func.
      - medium
-     - The tail is the flop closest to 15 ps after the chain's mean and a group 0 head the flop closest to 15 ps before it.
-     - sign-off ``port_skew/func`` on run 11
+     - The tail is the flop closest to 15 ps after the chain's mean and a group 0 head the flop closest to 15 ps before it. Run 11 still missed func port skew on five retiming flops (61.5 ps at SS), whose taps sit ahead of their tails.
+     - sign-off ``port_skew/func`` on run 11 (open in the pending list)
    * - T4
      - The tap advances (20 ps for lockups, 10 ps for retiming flops) come on top of the tree's own spread at the port check.
      - low

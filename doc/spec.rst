@@ -487,6 +487,25 @@ clock pin, fed from the tap. Hung on the tree's nets directly, the long wires
 to the macros slowed the group roots they hung on. The reference is the mean
 FF arrival of the registers that drive the macro's inputs.
 
+Hold margin and ECO
+-------------------
+
+Hold repair after the tree works with global route estimates of the wires,
+so it keeps a margin for the change to the routed, extracted database. In
+run 11 that change was -2.1 ps on average over 26,619 endpoints at FF and
+-26.0 ps at the 1st percentile, mostly on SE pins and the lockup latches, so
+the margin is 30 ps, rounded up to 5 ps (``make hold-margin``). Run 11
+itself ran with 20 ps.
+
+Setup and hold left after detailed routing are mended by a scripted ECO on
+the routed database (``flow/scripts/eco.tcl``, run by ``make final``). It
+reads parasitics extracted in a session of its own, since the extraction
+drops the router's patches, and it swaps threshold voltages: cells on
+setup-failing paths go to SLVT, hold buffers aside, and cells on
+hold-failing paths with 60 ps of setup to spare go one step slower. R, L and
+SL cells share a footprint, so the routing stands. In run 11 this took
+setup at SS from -65.3 ps to met with 304 swaps.
+
 Floorplan
 ---------
 
@@ -497,20 +516,19 @@ floorplan script computes both.
 
 The twelve macros take 12 x 16.72 x 84 = 16,854 um2. ``flow/floorplan.py``
 derives the outline from the synthesized netlist and writes
-``flow/outline.mk``. With 24 tracker entries the netlist has 7,586 um2 of
-cells and 11,055 flops. The swap to scan flops adds 806 um2, and we allow 10%
-growth to the final database for repair, the clock tree and hold buffers,
-which gives 9,231 um2, plus about 189 um2 of taps. At 56% that needs
-16,820 um2 outside the macros, so the core is about 33,680 um2. The first
-clock tree grew the placed scan netlist by 6% before hold repair had ended,
-which is where the 10% comes from.
+``flow/outline.mk``, and the outline was fixed with the RTL. The frozen
+netlist has 7,508 um2 of cells and 11,143 flops. The swap to scan flops adds
+812 um2, and we allow 16% growth to the final database for repair, the clock
+tree and hold buffers (run 8 grew 15.6% by global route), which gives
+9,652 um2, plus about 157 um2 of taps. At 56% that needs 17,516 um2 outside
+the macros.
 
 The core is six macros wide (100.3 um) plus three channels and two 1.09 um
 edge margins, and the long side runs north to south. Channels of the minimum
-14 um would give a ratio of 1.7, so they are widened to 15.77 um, which gives
-a 149.80 um wide core. The height is rounded up to a multiple of 2.16 um (the
-row height and the M4 track pitch line up there), 226.80 um, a ratio of
-1.51. The die is 154.12 x 231.12 um (35,619 um2).
+14 um would give a ratio of 1.7, so they are widened to 15.876 um, which gives
+a 150.120 um wide core. The height is rounded up to a multiple of 2.16 um (the
+row height and the M4 track pitch line up there), 228.960 um, a ratio of
+1.53. The die is 154.440 x 233.280 um (36,028 um2).
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +540,7 @@ row height and the M4 track pitch line up there), 226.80 um, a ratio of
      - Banks 0 and 1, flush with the south core edge.
    * - North row
      - Banks 2 and 3, flush with the north core edge.
-   * - Band between the rows, 58.80 um
+   * - Band between the rows, 60.96 um
      - Snoop input and window match (south side), tracker and bank schedulers (middle), output stage and acknowledge counts (north side), command channel and fence (west end), clock control (east end, by the clock pins).
 
 In each row the six macros form three channels. Each channel has a macro on

@@ -9,3 +9,4 @@ run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF)
 8,final (routed with 0 router violations; sign-off in full),-81.6,-11780.0,-40.8,0,0,9842.2,64566,11_route_and_signoff.rst
 9,global route (RTL freeze),-15.6,-97.4,-55.2,0,,9866.0,65414,12_match_register.rst
 10,global route (tree redesign; build folder lost before routing),-28.3,-311.7,-1.6,0,,,61894,13_clock_tree_redesign.rst
+11,final (routed with 0 router violations; ECO; sign-off in full),5.3,0.0,-3.3,0,0,9486.8,62100,14_closure_run.rst

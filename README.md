@@ -10,75 +10,92 @@ acknowledged. The block is one flat level, `dcu`, in ASAP7 at 1.0 GHz, built
 with OpenROAD-flow-scripts, with full scan in four staggered groups and clock
 gating.
 
-![Routed dcu (run 8): twelve SRAMs in two rows with their channels, the band between, M8 and M9 straps over all](runs/routed.png)
+![Placed dcu (run 11, make picture): twelve SRAMs in two rows of six with three channels each, the band between them, flops coloured by unit, and the clock entry at the east edge](runs/placed.png)
 
-The design is **not signed off**. Run 8, on the RTL before the freeze, was
-routed to a GDS with no router violation and went through `signoff` in
-full in both power configurations (run record "Run 8 routed, and its first
-full sign-off"). Both end `SIGNOFF FAIL` on slack, clocks and electrical;
-every other check passes or does not apply, DRC and LVS included, and each
-failing item stands in `signoff/pending` with its figure. Run 9, on the
-frozen RTL and outline, went through the clock tree and global route with
-no overflow and -15.6 ps of setup at SS (run record "Match register and the
-frozen outline"); its detailed routing and sign-off are the next work.
+The design is **not signed off**. Run 11, the frozen RTL and outline, was
+routed with no router violation in 1 hour 3 minutes and went through
+`signoff` in full in both power configurations. Setup is met in every mode
+and corner, shift timing, DRC, LVS, IR drop, the bench, mutants and coverage
+pass, and both configurations end `SIGNOFF FAIL` on four hold endpoints
+(-3.3 ps), the port skew of five retiming flops (61.5 ps against 50 ps), one
+net's slew (321 ps against 320 ps), nine unbuffered `scan_in` ports and the
+stale pending list of that run. Utilization is 54.97%, 1.03 points under
+56%. Each open item stands in `signoff/pending` with its figure (run record
+"Closure run on the frozen design").
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from run 11,
+built in the main checkout with this flow (`make grt`, `make route` and
+`make final` with `NUM_CORES=12`), then `signoff` in both power
+configurations and the own checks (`make final-checks`, `make scan-sim`,
+`make views`, `make ir-report`, `make hold-margin`) on its final database.
+They do not come from a `make signoff` on a clean checkout, which was not
+run; the pending list was brought up to date after that sign-off, which was
+not run again.
+
+- Verdicts: `SIGNOFF FAIL` in both configurations (slack, clocks,
+  electrical, record); 25 checks pass in each, DRC and LVS included.
+- Own checks: scan simulation PASS (16 chains, SS and FF, both ends of the
+  `scan_en` window, scan DEF traced), views check PASS, IR report PASS,
+  four-state run PASS, stagger PASS, SLVT and hold-buffer shares PASS,
+  utilization FAIL (54.97%).
+- Hand-off: `make views` builds the GDS, LEF abstract, Liberty models for
+  func, shift and capture at SS, TT and FF, the netlist, SPEF at each corner,
+  the mode SDCs and the scan DEF in `build/views`. The figures that rest on
+  the SRAMs' typical-only model are estimates.
+- Open: the items of `signoff/pending`, and the weaknesses below.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6e9d5c2 (the snoop match register). That change
-came from run 8's tree: the enables of the bank-queue, tracker and
-snoop-input clock gates missed setup by up to 208.5 ps before repair,
-because their logic ran from the snoop head through the window match (about
-830 ps at SS) while the gates clock ahead of their registers. With the match
-registered, run 9's setup repair after the tree started at -100.6 ps on 109
-endpoints instead of 770 and ended with none. Later RTL changes need a
-reason from a report, a review or a failing test.
-
-The outline is fixed with the freeze, from run 9's synthesized area and the
-growth that run 8 measured (`flow/outline.mk`, made by `flow/floorplan.py`):
-
-| | |
-|---|---|
-| Core | 150.120 x 228.960 um = 34,371.5 um2, 1.53:1 |
-| Die | 154.440 x 233.280 um = 36,027.8 um2 |
-| Channels | 15.876 um |
-| Utilization as the plan defines it | 56.3% at run 9's global route (9,723.8 um2 of cells and 142.2 um2 of taps over 17,517.7 um2) |
+The RTL is frozen at commit 6e9d5c2 (the snoop match register), with one
+later change: the stagger delay line branches so that each step's last cell
+drives only its group mux, because run 8's last group 3 delay cell drove a
+25 fF wire and its routed steps came out 535 to 649 ps. The outline is fixed
+with the freeze (`flow/outline.mk`, made by `flow/floorplan.py`): core
+150.120 x 228.960 um (1.53:1), die 154.440 x 233.280 um = 36,027.8 um2,
+channels 15.876 um.
 
 ## Targets and results
 
-Run 8 figures come from its routed database: `signoff` in both power
-configurations and the own checks (`make scan-sim`, `make final-checks`) on
-it. Run 9 figures come from its global route. The bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL.
+Run 11 figures come from its final database at commit e7e5eb2 (the flow
+files are those of commit 17e5c67): sign-off in both power configurations
+and the own checks. The bench figures come from sign-off's bench, coverage
+and mutant checks on the frozen RTL in the same runs.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 11) | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | run 8 routed: func setup -81.6 ps at SS (458 endpoints, the clock-gate enables), +138 ps at TT; run 9: -15.6 ps at global route, TNS -97.4 ps | sign-off of run 8; run 9 global route |
-| Hold | met at FF, 10 ps uncertainty, every mode | run 8 routed: -40.8 ps at FF in func (lockup latches), scan_out output hold -504 ps at FF and -1,117 ps at SS in shift; run 9: -55.2 ps at global route | sign-off of run 8; run 9 global route |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: func +5.3 ps at SS, +129.8 ps at TT; shift and capture met | sign-off `slack` |
+| Hold | met at FF, 10 ps uncertainty, every mode | shift met; func and capture -3.3 ps at FF on 4 endpoints (`scan_in` to a lockup latch or a group 0 chain head) | sign-off `slack` |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
-| Snoop to invalidation | at most 8 cycles | 8 cycles (7 before the match register) | bench `test=latency` |
+| Snoop to invalidation | at most 8 cycles | 8 cycles | bench `test=latency` |
 | Fills | `TRACKER_ENTRIES / 64` per cycle | 37.1 per 100 cycles at 24 entries (0.989 of the target) | bench `test=workload` |
 | `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
-| Cells | about 50,000 placed | run 9: 51,101 at synthesis, 49,824 placed, 65,414 at global route with the hold buffers | run 9 |
-| Utilization | 56% of the core less the macros at the final database | run 9: 48.1% placed, 56.3% at global route (73.5% and 77.7% counting the macros); run 8 final 57.5% on its outline | run 9 floorplan check and global route; `make final-checks` on run 8 |
-| Outline | about 1.5:1 | core 150.120 x 228.960 um (1.53:1), die 154.440 x 233.280 um = 36,027.8 um2 | `flow/outline.mk` |
-| SLVT | at most 28% of cells | run 9: 9.0% placed; run 8 final: 11.2% | `make cells-check` |
-| Hold buffers | under 8% of cell area | run 8 final: 11,219 cells, 8.43%; run 9 at global route: 12,920 cells, 9.69% | `make final-checks`, `make cells-check` |
-| Stagger | 0.5 ns between groups at TT, group 3 inside 2.5 ns at SS | run 8 routed and extracted: 535, 592 and 649 ps steps at TT, group 3 at 2,749 ps at SS; run 9 placed: group 3 at 2,247 ps at SS | `make final-checks` on run 8; `make stagger` on run 9 |
-| Stagger groups | a quarter of the flops each within 10% | run 9: 2,807 / 2,756 / 2,692 / 2,888 (within 3.7%) | run 9 floorplan check |
-| Chains | 16, four per group, within 5% inside a group | run 9: 673 to 722 flops, within 0.2% inside a group | run 9 floorplan check |
-| SRAM clocks | at least 50 ps ahead of the bank registers at FF | run 9: 53.2 to 80.6 ps ahead of the bank's mean register arrival, all twelve | `make clock-report` on run 9's tree |
-| Scan simulation | every chain, both ends of the `scan_en` window | run 8 final netlist: every chain and case line passes; 2,304 of 22,134 captured bits (SRAM read data) not compared | `make scan-sim` on run 8 |
-| IR drop | 2.4% per rail (3% at 1.25 times the peak), functional and shift | run 8: 2.30% functional (93.9 mW in the burst, 4 mW per SRAM), 0.72% in shift (25.9 mW) | sign-off of run 8 |
-| DRC, LVS | clean, no class beyond a stock block's | run 8: 0 violations (56,164 stock markers), LVS 7 of 7 | sign-off of run 8 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off, frozen RTL |
-| Coverage | 90% of lines and branches | 443 of 443 lines, 213 of 213 branches | sign-off, frozen RTL |
+| Port budgets | snoop 500 ps, cluster 450 ps, command 350 ps | set as specified; their paths meet setup everywhere and hold but for the 4 `scan_in` endpoints above | sign-off `sdc`, `slack` |
+| Port skew | port registers within 5% of the period of the mean | shift met; func 61.5 ps at SS against 50 ps on 5 of 1,870 (retiming flops) | sign-off `clocks` |
+| Clock pin slew | 60 ps at TT | met | sign-off `clocks` |
+| Cells | about 50,000 placed | 49,867 placed; 62,100 at the final database with the tree and 9,564 hold buffers | `make cells-check` |
+| Utilization | 56% of the core less the macros | 54.97% (77.0% counting the macros) | `make final-checks` |
+| Outline | about 1.5:1 | 1.53:1, die 36,027.8 um2 | `flow/outline.mk` |
+| Pin edges, layers | snoop south, cluster north, command west, scan east; signals M1 to M7 | 386 ports on their edges; signals on M2 to M7, M8 and M9 power only | `make final-checks`, sign-off `routing` |
+| SLVT | at most 28% of cells | 8.5% | `make final-checks` |
+| Hold buffers | under 8% of cell area | 9,564 cells, 697.2 um2, 7.35% | `make final-checks` |
+| Stagger | 0.5 ns between groups | 478.0, 496.3, 493.0 ps at TT at the group mux inputs (routed, extracted), group 3 at 2,284 ps at SS; at the flops 273, 471 and 395 ps | `make final-checks`, `doc/scan_chains.rst` |
+| Chains | 16, within 5% inside a group, lockup latch at each group crossing | 701 to 702, 689, 673 and 722 flops; 12 lockup latches | `make final-checks` |
+| Scan | shift simulation through every chain | PASS at SS and FF, both ends of the `scan_en` window; 1,920 of 22,310 captured bits (SRAM read data) unknown and not compared | `make scan-sim` |
+| IR drop, functional | 3% at 1.25 times the burst peak, 4 mW a SRAM | 94.28 mW; VDD 2.365% (16.6 mV) at the peak, 2.96% at 1.25 times; VSS 0.826% | sign-off `power`, `ir`; `make ir-report` |
+| IR drop, shift | 3% with every flop toggling each shift cycle | 26.85 mW; VDD 0.759% (5.3 mV), VSS 0.354%; 1.000 toggles per flop and pulse | sign-off `power`, `ir`; `make ir-report` |
+| DRC, LVS | no class beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 443 of 443 lines, 213 of 213 branches | sign-off `coverage` |
+| Detailed routing | inside one session | 1 hour 3 minutes, 6 iterations (run 8: 3 hours 32 minutes) | run 11 |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
-size, 24, which gave 51,709 cells at synthesis and 50,688 placed. At 48
-entries the workload reached 0.576 fills per cycle against 0.75, so sizes above
-32 do not meet the scaled fill rate (see the specification, Verification).
+size, 24. At 48 entries the workload reached 0.576 fills per cycle against
+0.75, so sizes above 32 do not meet the scaled fill rate (see the
+specification, Verification).
 
 The design is flat, so sign-off's flat timing across a hierarchy does not
 apply.
@@ -87,99 +104,77 @@ apply.
 
 `signoff run signoff/dcu.toml` (functional power case) and
 `signoff run signoff/dcu.toml -D variant=shift` (shift power case) on run
-8's final database, in full. Both configurations share every check but
+11's final database, in full. Both configurations share every check but
 power and IR.
 
 | Check | Functional case | Shift case | Pending item |
 |---|---|---|---|
-| design, bench, coverage, mutants, gatesim | pass | pass | |
+| lock, design, bench, coverage, mutants, gatesim | pass | pass | |
 | size, equiv, rtl, structure, crossings | pass | pass | |
 | placement, macros, grid, routing | pass | pass | |
-| power | pass, 93.9 mW | error on a zero macro power; pass, 25.9 mW, once removed | |
-| ir | pass, 2.30% | error as above; pass, 0.72% | |
-| drc, lvs | pass (0 violations) | pass | |
+| power | pass, 94.28 mW | pass, 26.85 mW | |
+| ir | pass, VDD 2.365% | pass, VDD 0.759% | |
+| drc, lvs | pass | pass | |
 | corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | |
-| slack | fail: setup -81.6 ps at SS, hold -45.6 ps, scan_out output hold -1,117 ps | same | `dcu:slack:*` |
-| clocks | fail: port skew 108 ps in func and 1,234 ps in shift, clock slew 94.6 ps | same | `dcu:clocks:*` |
-| electrical | fail: stagger delay cell load and slew, unbuffered `scan_out` | same | `dcu:electrical:*` |
-| lock, frozen, antenna, rebuilt, levels, faults, record | N/A | N/A | |
-
-The own checks on the same database: `make scan-sim` passes;
-`make final-checks` fails on utilization (57.5% on run 8's outline),
-hold-buffer area (8.43%) and the routed stagger steps, and passes its
-four-state run on the final netlist; `make views` fails its arc check. Each
-stands in `signoff/pending` under a key without a colon.
+| slack | fail: hold -3.3 ps at FF, 4 endpoints | same | `dcu:slack:hold/*` |
+| clocks | fail: func port skew 61.5 ps | same | `dcu:clocks:port_skew/func/*` |
+| electrical | fail: slew 321.4 ps, 9 `scan_in` ports unbuffered | same | `dcu:electrical:*` |
+| record | fail: run 8's pending rows | same | brought up to date after the run |
+| frozen, antenna, rebuilt, levels, faults | N/A | N/A | |
 
 ## Open items and known weaknesses
 
-- Sign-off of run 8 in both power configurations ends `SIGNOFF FAIL` on
-  slack, clocks and electrical; `signoff/pending` lists each item with its
-  figure. Run 8 predates the freeze, so its setup miss on the clock-gate
-  enables is the one that the match register removes (run 9 left the tree
-  with no setup miss). The run ran in a separate checkout of commit cdb9978,
-  where `lock` had no locked copy to compare with and printed N/A; `lock`
-  passes on main. The shift case first stopped its power and IR checks on a
-  macro power of zero; with that entry removed they passed in a run of
-  their own (`--only power,ir`).
-- Scan ports in shift: the ports are timed against the mean `scan_clk`
-  arrival over the four staggered groups, so the port registers of groups 0
-  and 3 lie up to 1.23 ns from it (port skew) and 71 of the 130 `scan_out`
-  bits miss output hold by up to 1.12 ns at SS. The constraints or the
-  retiming of `scan_out` must change.
-- The last delay cell of the group 3 stagger line drives 25.2 fF against its
-  23.0 fF limit, with a 593 ps slew at SS at the group mux, and with routed
-  parasitics the stagger steps are 535, 592 and 649 ps at TT (group 3 at
-  2,749 ps at SS), over the 0.5 ns steps. The delay lines need buffering by
-  location or fewer cells a step once routed.
-- Hold: the lockup latches keep hold repair on one endpoint for thousands
-  of iterations and still miss by about 45 ps; run 9's group means lie 55 ps
-  apart at SS; hold buffers take 8.43% of the cell area on run 8 and 9.69%
-  on run 9 against the 8% target. Run 9's hold repair needed its cap raised
-  from 20% to 40% of the instances.
-- Detailed routing of run 8 took 3.5 hours on 13 threads, three of its
-  eight iterations over 30 minutes each (M2 end-of-line and M3 spacing).
-- The Liberty views' latest clock-to-output arc (`inv_valid`) is below the
-  latest output that their own sessions measure (`scan_out[14]`), so
-  `make views` fails its check.
-- `scan_out` ports have no output buffer (sign-off's port_buffers item).
-- The scan simulation leaves 10% of the captured bits unchecked: flops that
+- The four hold endpoints, the nine `scan_in` ports and the slew net need
+  cells that the threshold-voltage ECO cannot give. An ECO with buffers and
+  incremental routing was tried and stopped, because its detailed route went
+  through every net again. The next run buffers every `scan_in` port in the
+  tree step and repairs slew before routing.
+- The ECO stage is threshold-voltage swaps only: `repair_timing` on the
+  routed database with the extracted SPEF stopped on signal 11.
+- Port skew in func: the retiming flops' taps sit up to 62 ps ahead of the
+  `core_clk` mean at SS. Slowing them would cost the tail-to-retime hold
+  (1.9 ps at FF).
+- The stagger at the flops is 273, 471 and 395 ps at TT, since group 0 runs
+  through its root buffer and a deeper tree while groups 1 to 3 run through
+  their muxes; the steps of the delay line itself are 478 to 496 ps.
+- The tree step's group balance did not hold to routing: the clock report
+  (placement parasitics on the final database) reads the group means 31.3
+  ps apart at FF and 49.4 ps at SS against 10 and 20 ps, and the skew inside
+  groups 2 and 3 is 157 and 136 ps at SS against 120 ps. Inside the tree
+  step, slew and SS arrival readings did not match a fresh session.
+- Utilization came out 1.03 points under 56%, because the tree needed fewer
+  hold buffers than the outline allowed for.
+- `HOLD_SLACK_MARGIN` stays 20 ps in this run; run 11's comparison of global
+  route with the routed database gives 30 ps for the next one
+  (`make hold-margin`).
+- The scan simulation leaves 9% of the captured bits unchecked: flops that
   capture SRAM read data, which the kit model drives unknown after a clock
-  with the chip enable low. Only the stagger cells carry delays there, so
-  skew and hold stay with static timing.
-- Hold in shift with the stagger as ideal latency leaves one endpoint below
-  zero before the clock tree, the D pin of a lockup latch (`make shift-hold`).
-- Mutant 104 of the draw (the count of older snoops in `dcu_cp` stuck; 106
-  before the match register) survives. A k-induction proof on two copies of
-  `dcu_cp`, with the clock gates replaced by load enables and the assumption
-  that a channel blocked for a window write moves no snoop into its match
-  register, found the two equal and failed without the assumption. That
-  proof was a scratch check and is not committed.
-- The pipeline model no longer fails with the fix for review case 3 (a fill
-  waiting where snoops cannot see it) switched off: with the match register
-  a snoop is compared two cycles after its handshake at the earliest, and
-  the model's fill waits one cycle. The message model still fails without
-  the fix. `make model` therefore ends `FAIL model`; see the protocol models
-  document, Review cases. The pipeline model's check took 273 s of its 300 s
-  limit on two threads, and with three snoops it never holds a snoop in the
-  input buffer behind a blocked match register.
-- The testbench counts an invalidation as owed to a fence only if it appears
-  by the fourth cycle after the fence, where the pipeline now allows the
-  ninth, and the reference model's wait of a snoop between its handshake and
-  its tracker compare cannot be seen at the ports. Both are safe but loose.
+  with the chip enable low.
+- Mutant 104 of the draw (the zero test of the older-snoop count in
+  `dcu_cp` stuck at 0) survives. `make cp-proof` proves with PDR that it
+  changes no output of `dcu_cp` given the window's pop rule, which it also
+  proves; `make cp-proof-bad` shows the proof failing on real changes.
+- The pipeline model's check takes 224 s of its 300 s limit on two threads
+  (`make model`).
+- The random runs check invalidation masks against bounds, since the exact
+  masks do not follow from the port events (interface specification,
+  Checking at the ports).
 - At 48 tracker entries the unit reaches 0.576 fills per cycle, not the 0.75
   that the entries allow; the unit is built with 24.
-- The random runs check invalidation masks as a superset of the clusters that
-  hold a line; exact masks are checked in the directed, latency and banks runs.
 - The window match is placed in the west end of the band rather than its
   south side, since no region holds it there.
+- Sign-off was not run from a clean checkout with `make signoff`, and the
+  flow's default thread count (8) is not the 12 that run 11 used, so a
+  rebuild at the default can differ from it.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS signs the design off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang front end,
-Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs
-Debian's `rumur` package, which it does not install.
+Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`, for `make cp-proof`)
+and Python 3. `make model` also needs Debian's `rumur` package, which it
+does not install.
 
 ## Test command
 
@@ -213,8 +208,14 @@ own checks failing on a broken input.
 | `make shift-hold` | hold in shift with the stagger as ideal latency |
 | `make picture` | the placed picture in runs/ |
 | `make cts`, `make grt`, `make route`, `make final` | later flow stages, to the routed database and GDS |
+| `make eco` | the timing ECO on the routed database (threshold voltage swaps with extracted parasitics); `make final` runs it |
+| `make hold-margin` | change of every endpoint's slack from global route to the routed, extracted database, and the hold margin it gives (`make hold-margin-bad`) |
+| `make cp-proof` | the PDR proof that surviving mutant 104 changes no output of `dcu_cp` (`make cp-proof-bad` on real changes) |
+| `make fence-bad` | the bench on RTL whose fence completes early, which must fail |
+| `make chain-doc` | copies the chain and group table of the views to `doc/scan_chains.rst` |
+| `make ir-report` | power and IR of both power cases from sign-off's folders, with the shift toggles counted along the chains (`make ir-report-bad`) |
 | `make clock-report` | clock latency and skew by stagger group and at the SRAM clock pins |
-| `make scan-sim` | the scan simulation through every chain of the final netlist (`make scan-sim-bad` on a broken chain file) |
+| `make scan-sim` | the scan simulation through every chain of the final netlist, with the scan DEF's chains traced (`make scan-sim-bad` on a broken chain file and DEF) |
 | `make final-checks` | utilization, row density, groups and chains, cell shares, stagger steps and the four-state run on the final database and netlist (`make final-checks-bad`) |
 | `make views` | the hand-off views in `build/views`, checked against each other (`make views-check-bad`) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` in both power configurations (`signoff run signoff/dcu.toml` and `-D variant=shift`) and the own checks above; the last line counts the steps |
