@@ -4,7 +4,8 @@ DCU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(DCU_ROOT)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+# Runs repeat exactly only at one thread count; run 11 used 12.
+NUM_CORES ?= 12
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 

@@ -163,9 +163,9 @@ power and IR.
   that the entries allow; the unit is built with 24.
 - The window match is placed in the west end of the band rather than its
   south side, since no region holds it there.
-- Sign-off was not run from a clean checkout with `make signoff`, and the
-  flow's default thread count (8) is not the 12 that run 11 used, so a
-  rebuild at the default can differ from it.
+- Sign-off was not run from a clean checkout with `make signoff`. The flow's
+  default thread count is now the 12 that run 11 used, since a run repeats
+  exactly only at one count; a rebuild at another count can differ.
 
 ## Tools
 
@@ -195,7 +195,7 @@ It runs, in order and stopping nothing early:
    the stagger steps at TT, SS and FF.
 
 The last line counts the steps, for example `ci: 6 passed, 0 failed`. It takes
-about 45 minutes on 8 threads. `make checks-bad` shows each of the project's
+about 45 minutes. `make checks-bad` shows each of the project's
 own checks failing on a broken input.
 
 ## Other targets
