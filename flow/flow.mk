@@ -276,6 +276,7 @@ $(VIEW_DIR)/dcu_scan_chains.rst: $(VIEW_DIR)/dcu_scan_chains.json $(VIEW_CORNERS
 # The chain and group tables of the integration notes, from these views
 chain-doc: $(VIEW_DIR)/dcu_scan_chains.rst
 	cp $< $(DCU_ROOT)/doc/scan_chains.rst
+	cp $(VIEW_DIR)/dcu_scan_chains.csv $(DCU_ROOT)/doc/scan_chains.csv
 
 $(VIEW_DIR)/dcu.gds: $(FINAL_GDS)
 	mkdir -p $(VIEW_DIR)
