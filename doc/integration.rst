@@ -8,14 +8,41 @@ south edge, the cluster side to the north edge and the command processor to
 the west edge, brings the clocks, reset and test pins to the east edge, and
 feeds the block from bumps over its M9 straps.
 
-The block is not signed off yet, and every figure here names the run that
-made it. Run 8 is the last run that was routed and signed off, on the RTL
-before the freeze and on an older outline of 154.116 x 231.120 um. Run 11 is
-the run on the frozen RTL and outline with the redesigned clock tree. Its
-figures here come from its global-route database with parasitics estimated
-from the global route, and they are to be replaced by those of its final
-database. A figure that neither run gives is marked as still to be filled
-from run 11's final database.
+Every figure here comes from run 11, the run on the frozen RTL and outline
+with the redesigned clock tree, and from its final database, routed and with
+parasitics extracted by OpenRCX. In run 11 the block holds 62,100 logic cells
+of 9,486.8 um2, which fill 54.97% of the core less the macros and 77.0% with
+them. That is 1.03 points below the floorplan's 56% target, and our
+floorplan check fails on it.
+
+The block is not signed off. Sign-off ran on run 11's final database in both
+power configurations (functional and shift), and both end ``SIGNOFF FAIL``
+on the misses below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Run 11, both power configurations
+   * - Setup
+     - Met in every mode and corner, worst +5.3 ps (func at SS)
+   * - Hold
+     - Met in shift. In func and capture -3.3 ps at FF on 4 endpoints, from
+       ``scan_in[9]`` to ``scan_lockup_9/D`` and from ``scan_in[1]`` to the
+       head of a group 0 chain. The ``scan_in[1]`` path also misses at SS
+       and TT, by up to 2.1 ps.
+   * - Port skew
+     - Met in shift. In func 61.5 ps at SS against 50 ps on 5 of the 1,870
+       port registers, with the retiming flop ``scan_retime_6`` the worst
+   * - Clock slew
+     - Met at every clock pin
+   * - Data slew
+     - One net over the 320 ps limit, 321.4 ps at SS and 341.1 ps at FF
+   * - Port buffers
+     - 9 ``scan_in`` ports reach logic with no input buffer
+   * - DRC, LVS, routing, IR
+     - Pass
 
 Pins
 ----
@@ -110,10 +137,11 @@ The block keeps the rest of the cycle.
 The clock edge in these budgets is the mean arrival of the clock at the
 block's registers at each corner, not the edge at the clock pin. The top must
 therefore balance its own registers against that mean, which is the block's
-insertion delay. For ``core_clk`` it is 498 ps at SS, 367 ps at TT and
-294 ps at FF in run 11 at global route (454, 334 and 267 ps in run 8). The
-constraints that come with the views name, for each port budget, the
-register whose clock arrival is nearest that mean (``-reference_pin``).
+insertion delay. For ``core_clk`` it is 444 ps at SS, 334 ps at TT and
+272 ps at FF in run 11, the mean over all 11,181 register clock pins with the
+extracted parasitics and without OCV derate. The constraints that come with
+the views name, for each port budget, the register whose clock arrival is
+nearest that mean (``-reference_pin``).
 
 The ports are timed with a ``BUFx2_ASAP7_75t_L`` driver and a 4 fF load. The
 timing models leave the driver out, since the top times its own, so a long
@@ -212,15 +240,28 @@ the last shift pulse:
 
 ``make scan-sim`` applies both ends of the window, 3.0 ns after the fall and
 4.0 ns before the rise, with the stagger cells at their SS and at their FF
-delay. On run 11's global-route netlist every chain passed in all four
-cases.
+delay. On run 11's final netlist every one of the 16 chains passed in all
+four cases. The 1,920 of 22,310 captured bits that come from SRAM read data
+are unknown in the simulation and are not compared.
+
+Nine of the 16 ``scan_in`` ports reach their first cell with no input buffer
+in run 11, ``scan_in[1]`` and ``scan_in[9]`` among them, and those two carry
+the four hold misses of sign-off. Every port is timed with its input changing
+at the block's clock mean at the earliest (a minimum input delay of 0), so the
+top's own delay to these pins adds to their hold margin.
 
 In shift, group g is clocked from ``scan_clk`` delayed by g stagger steps.
-In run 11 at global route the mean clock arrival of the four groups' flops
-was 369, 635, 1,112 and 1,558 ps after the ``scan_clk`` edge at TT, so
-groups 0 and 1 are only 266 ps apart at their flops although their group
-muxes are 408 ps apart. The latest group 3 flop saw its clock 2,361 ps after
-the edge at SS, inside the 2.5 ns high phase.
+In run 11 the steps are 478.0, 496.3 and 493.0 ps at TT where the delay line
+enters the group muxes, and group 3 lags group 0 there by 2,284.3 ps at SS
+(``make final-checks``, extracted parasitics). The group trees differ in
+delay, so the steps at the flops differ from those of the delay line. The
+mean shift clock at the four groups' flops arrives 333, 606, 1,077 and
+1,472 ps after the ``scan_clk`` edge at TT (table below), steps of 273, 471
+and 395 ps, and groups 0 and 1 are only 273 ps apart at their flops. The
+latest group 3 flop sees its clock 2,231 ps after the edge at SS, inside the
+2.5 ns high phase. The table's mux column is read at the mux outputs by the
+shift timing session and gives smaller steps (396 to 425 ps at TT) than the
+delay line reading. The two readings have not been reconciled.
 
 Each chain of groups 1 to 3 starts with a lockup latch and ends with a
 retiming flop, both on the undelayed clock. The chains are written with the
@@ -253,7 +294,7 @@ positions, measured from the block's lower-left corner:
    * - VSS
      - x = 25, 75, 125 um, y = 25, 75, 125, 175, 225 um
      - 15
-     - 90, three on each of the two straps under each pad (84 in run 8)
+     - 90, three on each of the two straps under each pad
 
 A pad is 16 um wide, and each bump feeds the straps of its net under the pad at
 three points 6 um apart. ``flow/power_sources.py`` prints these points for
@@ -265,7 +306,7 @@ The IR limit of the block is its own static drop per rail, 3% of the supply
 at 1.25 times the functional peak, given in the specification (Power grid and
 IR drop). Sign-off checks the equivalent 2.4% at the peak, at TT (0.70 V),
 with ideal supplies at the feed points. Sign-off ran both power cases on run
-8's final database:
+11's final database:
 
 .. list-table::
    :header-rows: 1
@@ -277,43 +318,47 @@ with ideal supplies at the feed points. Sign-off ran both power cases on run
      - VSS rise
    * - Functional
      - ``test=workload`` from 3,460 to 4,460 ns, the 1,000-cycle window of the heap-rewrite burst with 99.6 snoop lookups and 100 invalidations per 100 cycles. Each SRAM draws its Liberty power plus 4 mW.
-     - 93.9 mW, of which 82.1 mW in the SRAMs
-     - 2.30%, 16.1 mV
-     - 0.96%, 6.7 mV
+     - 94.28 mW, of which 82.04 mW in the SRAMs
+     - 2.365%, 16.6 mV
+     - 0.826%, 5.8 mV
    * - Functional at 1.25 times
      - the same, scaled
-     - 117.3 mW
-     - 2.87%, 20.1 mV
-     - 1.20%, 8.4 mV
+     - 117.9 mW
+     - 2.957%, 20.7 mV
+     - 1.033%, 7.2 mV
    * - Shift
-     - ``test=shift`` from 548.5 to 2,099.5 ns, 300 shift pulses and 3 capture pulses at 5 ns. The SRAMs are disabled and draw their Liberty power at that activity.
-     - 25.9 mW
-     - 0.72%, 5.1 mV
-     - 0.34%, 2.4 mV
+     - ``test=shift`` from 4,783.5 to 6,283.5 ns, 300 shift pulses at 5 ns. The SRAMs are disabled and draw their Liberty power at that activity (8.02 mW).
+     - 26.85 mW
+     - 0.759%, 5.3 mV
+     - 0.354%, 2.5 mV
 
-Run 11's figures are to be filled from its sign-off. Static drop is linear in
-the load current, so the 1.25 times row is the functional row scaled. The
-worst VDD drop in the functional case sat at the bank 0 tag macro in the
-south-west corner (11.6, 44.1 um), 35 um from the nearest VDD bump, because no
-VDD bump column lies west of x = 50 um. The worst VSS rise sat at an SRAM
-clock buffer by the north edge (34.1, 228.4 um). In shift both sat at the
-same clock buffer of the snoop input (34.1, 79.1 um).
+Static drop is linear in the load current, so the 1.25 times row is the
+functional row scaled. The worst VDD drop in the functional case sits at a
+hold buffer on the read data of bank 0's second tag SRAM (``hold15203``, at
+34.2, 26.2 um), 26.5 um from the nearest VDD bump, because no VDD bump lies
+west of x = 50 um or south of y = 50 um. The worst VSS rise sits at a clock
+buffer of bank 0's registers (``clock_split_3_1``, at 33.8, 74.0 um), 9.9 um
+from the nearest VSS bump. In shift both sit at the buffer ``place4450``
+(34.2, 33.6 um), 20.0 um from the nearest VDD bump and 13.3 um from the
+nearest VSS bump.
 
-Of the block's 3%, run 8 used 2.87% on VDD at 1.25 times the burst, which
-leaves 0.13 points. Everything between the chip's supply and the bumps
+Of the block's 3%, run 11 uses 2.957% on VDD at 1.25 times the burst, which
+leaves 0.04 points. Everything between the chip's supply and the bumps
 (package, bumps and any redistribution above M9) is outside this figure and
 must fit in the chip's own allowance, which the specification does not give.
 The top should also allow for both rails at once. A cell sees the VDD drop
-plus the VSS rise at its own place, at most 4.1% (28.5 mV) at 1.25 times the
-burst in run 8, since the two worst points lie apart. Each block drew about
-134 mA in the burst (168 mA at 1.25 times), about 11 mA for each VDD bump on
+plus the VSS rise at its own place, at most 4.0% (27.9 mV) at 1.25 times the
+burst in run 11, since the two worst points lie apart. Each block draws about
+135 mA in the burst (168 mA at 1.25 times), about 11 mA for each VDD bump on
 average.
 
 ``make ir-report`` prints these figures from sign-off's output folders of the
 two power cases (``IR_FUNC`` and ``IR_SHIFT``, by default
 ``build/signoff/dcu-func`` and ``build/signoff/dcu-shift``). It fails unless
 every chain cell toggles on at least 99% of its clock pulses in the shift
-case, which is the specification's shift case. ``make ir-report-bad`` shows it
+case, which is the specification's shift case. In run 11 every one of the
+11,167 chain cells toggled on each pulse (1.000 on average and at the
+lowest), and the report passed both cases. ``make ir-report-bad`` shows it
 failing on broken copies of those folders.
 
 Hand-off views
@@ -324,8 +369,7 @@ Hand-off views
 and against the sessions that wrote them. Each timing model is written in an
 OpenROAD session of its own with one mode and one corner loaded, because with
 several corners loaded the fast model gets the slow clock-to-output. The
-status below is that of run 11 at global route. The final database's status
-is still to be filled.
+status below is that of run 11's final database, on which the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -333,40 +377,41 @@ is still to be filled.
 
    * - View
      - Files
-     - Status (run 11 at global route)
+     - Status (run 11, final database)
    * - GDS
      - ``dcu.gds``
-     - Copied from the final database's stream, which does not exist yet.
+     - Copied from the final database's stream. Check passes: 215 structures, with ``dcu`` the only top cell.
    * - LEF abstract
      - ``dcu.lef``
-     - Check passes: 384 signal pins on their edges, obstructions on M1 to M7 only, VDD and VSS on M8 and M9.
+     - Check passes: 154.44 x 233.28 um, 384 signal pins, none off its edge, obstructions on M1 to M7 only, VDD and VSS on M8 and M9.
    * - Timing models
      - ``dcu_MODE_CORNER.lib`` for the modes ``func``, ``shift`` and ``capture`` and the corners ``slow``, ``typical`` and ``fast``
-     - Every clock-to-output arc lies 1.4% to 2.0% above the arrival that the model's own session measured, inside the check's 3%. The check fails because the parasitics are estimated.
+     - Check passes: every clock-to-output arc lies within 3% (at least 5 ps) of the arrival that the model's own session measured, on 130 outputs in func and capture and 70 in shift. The latest output of each model lies 1.1% to 1.6% above its session, for example ``fill_ready`` in func at SS at 698.0 ps against 687.9 ps.
    * - Netlists
      - ``dcu.v``, ``dcu_pg.v`` (with supplies)
-     - The scan simulation passes on ``dcu.v``. 46 nets of the clock tree carry the name of the buffer that drives them, which Verilog does not allow, so the views rename them with ``_net`` added, in the netlists and the SPEF alike.
+     - The scan simulation passes on ``dcu.v``. No net of run 11's final database shares its name with an instance, so the views rename none. Where one does, which Verilog does not allow, the views add ``_net`` to the net's name in the netlists and the SPEF alike.
    * - SPEF
      - ``dcu_slow.spef``, ``dcu_typical.spef``, ``dcu_fast.spef``
-     - The kit has one set of extraction rules, so the three files are one extraction. None is written before detailed routing.
+     - Check passes: 63,034 nets, 384 ports. The kit has one set of extraction rules, so the three files are one OpenRCX extraction.
    * - Constraints
      - ``sdc/dcu_func.sdc``, ``sdc/dcu_shift.sdc``, ``sdc/dcu_capture.sdc``
      - Check passes: self-contained, every object in the netlist, each mode's case analysis present.
    * - Scan chains
      - ``dcu_scan.def``, ``dcu_scan_chains.json``, ``dcu_scan_chains.csv``, ``dcu_scan_chains.rst``
-     - The scan simulation traces the DEF's 16 chains through the netlist without a difference and passes every chain.
+     - Check passes: the DEF's 16 chains match the chain file. The scan simulation traces them through the netlist without a difference and passes every chain.
 
 The models carry no OCV derate, so the top applies its own. Their headers say
 what they rest on. Three points need care:
 
 * The shift models have no arcs for the outputs that only the delayed groups
-  launch in that mode (60 in run 11), since a model arc starts at a clock
+  launch in that mode (60 in run 11, from ``scan_clk_g1`` and
+  ``scan_clk_g3``), since a model arc starts at a clock
   pin. Those outputs carry no test data in shift.
 * In shift the models hold ``scan_en`` through what it drives, the stagger
   select and the SRAM chip enables, instead of on its port. With the port
   held at 1, OpenSTA takes the clock gates' conditional arc, which passes only
   the falling clock edge, and 10,583 of 11,181 registers see no rising shift
-  clock (run 11 at global route). The mode's own constraints still hold the
+  clock (run 11, at every corner). The mode's own constraints still hold the
   port, so timing read from ``sdc/dcu_shift.sdc`` has the same gap.
 * The capture models' ``scan_en`` arcs end at the SRAM chip enables among
   other pins (12 SRAM pins on port paths), so they rest on the SRAM view.
@@ -379,18 +424,12 @@ These figures rest on estimates, not on measured or characterized data:
 * SRAM timing. The macros have only a typical view, and every corner uses it
   with a 10% derate (specification, Timing budgets). Every SRAM arc in sign-off's
   timing, and the capture models' ``scan_en`` arcs, are estimates.
-* Parasitics before the final database. Every run 11 timing figure here rests
-  on parasitics estimated from the global route.
+* Parasitics at SS and FF. The kit has one set of extraction rules, so the
+  slow and fast timing of run 11 use the same extracted parasitics as TT.
 * SRAM power. The kit's model gives the SRAMs' Liberty power, and the
   functional case adds the specification's 4 mW to every SRAM, so the
   functional power and drop are estimates.
 * Activity. Sign-off simulates the final netlist without cell delays, so
   glitch power is left out.
-* Shift activity. The specification's shift case toggles every flop on each
-  shift pulse. In run 8's shift run the chain flops toggled on 0.87 of their
-  clock pulses on average, and only 890 of 11,079 chain cells on 99% or more,
-  because the 300 counted pulses do not fill the chains of up to 723 bits with
-  the alternating pattern and three captures fall inside them. The shift
-  power and drop of run 8 are therefore below the specification's case.
 * IR drop. It is static, at TT, with ideal supplies at the feed points.
   Dynamic drop and the package are not analysed.

@@ -152,14 +152,16 @@ slack                  setup met in every mode and corner (func +5.3 ps at SS);
                        on 4 endpoints in func and capture (``scan_in`` to a
                        lockup latch or a group 0 chain head); shift met
 clocks                 port skew in shift and clock slew met; func port skew
-                       61.5 ps at SS against 50 ps (5 retiming flops)
+                       61.5 ps at SS against 50 ps (5 port registers,
+                       ``scan_retime_6`` the worst)
 electrical             slew 321.4 ps at SS against 320 ps on one net; 9
                        ``scan_in`` ports without an input buffer
 lvs, drc, routing      pass (no violation)
 power, ir              func 94.28 mW, VDD 2.365%; shift 26.85 mW, VDD 0.759%
-bench, gatesim,        pass
-coverage, mutants
-record                 fail: the pending list was still run 8's
+bench, gatesim         pass
+coverage, mutants      pass
+record                 fail: no row in ``runs/signoff.csv`` yet; run 8's pending
+                       rows that no longer failed were flagged as well
 =====================  ==========================================================
 
 Both end ``SIGNOFF FAIL``; ``signoff/pending`` now lists the remaining items.

@@ -17,7 +17,7 @@ routed with no router violation in 1 hour 3 minutes and went through
 `signoff` in full in both power configurations. Setup is met in every mode
 and corner, shift timing, DRC, LVS, IR drop, the bench, mutants and coverage
 pass, and both configurations end `SIGNOFF FAIL` on four hold endpoints
-(-3.3 ps), the port skew of five retiming flops (61.5 ps against 50 ps), one
+(-3.3 ps), the port skew of five port registers (61.5 ps against 50 ps), one
 net's slew (321 ps against 320 ps), nine unbuffered `scan_in` ports and the
 stale pending list of that run. Utilization is 54.97%, 1.03 points under
 56%. Each open item stands in `signoff/pending` with its figure (run record
@@ -73,7 +73,7 @@ and mutant checks on the frozen RTL in the same runs.
 | Fills | `TRACKER_ENTRIES / 64` per cycle | 37.1 per 100 cycles at 24 entries (0.989 of the target) | bench `test=workload` |
 | `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
 | Port budgets | snoop 500 ps, cluster 450 ps, command 350 ps | set as specified; their paths meet setup everywhere and hold but for the 4 `scan_in` endpoints above | sign-off `sdc`, `slack` |
-| Port skew | port registers within 5% of the period of the mean | shift met; func 61.5 ps at SS against 50 ps on 5 of 1,870 (retiming flops) | sign-off `clocks` |
+| Port skew | port registers within 5% of the period of the mean | shift met; func 61.5 ps at SS against 50 ps on 5 of 1,870, the retiming flop `scan_retime_6` the worst | sign-off `clocks` |
 | Clock pin slew | 60 ps at TT | met | sign-off `clocks` |
 | Cells | about 50,000 placed | 49,867 placed; 62,100 at the final database with the tree and 9,564 hold buffers | `make cells-check` |
 | Utilization | 56% of the core less the macros | 54.97% (77.0% counting the macros) | `make final-checks` |
@@ -131,8 +131,8 @@ power and IR.
   tree step and repairs slew before routing.
 - The ECO stage is threshold-voltage swaps only: `repair_timing` on the
   routed database with the extracted SPEF stopped on signal 11.
-- Port skew in func: the retiming flops' taps sit up to 62 ps ahead of the
-  `core_clk` mean at SS. Slowing them would cost the tail-to-retime hold
+- Port skew in func: the worst port register, the retiming flop
+  `scan_retime_6`, sits 62 ps ahead of the `core_clk` mean at SS. Slowing them would cost the tail-to-retime hold
   (1.9 ps at FF).
 - The stagger at the flops is 273, 471 and 395 ps at TT, since group 0 runs
   through its root buffer and a deeper tree while groups 1 to 3 run through
