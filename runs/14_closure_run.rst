@@ -199,6 +199,9 @@ group 3 at SS (routed)          2,749 ps    2,284 ps
 utilization                     57.5%       54.97%
 ==============================  ==========  ==========
 
+``runs/routed.png`` (``make routed-picture``) is this run's GDS, and
+``runs/placed.png`` (``make picture``) its placed database.
+
 Hold margin
 -----------
 
