@@ -164,7 +164,10 @@ record                 fail: no row in ``runs/signoff.csv`` yet; run 8's pending
                        rows that no longer failed were flagged as well
 =====================  ==========================================================
 
-Both end ``SIGNOFF FAIL``; ``signoff/pending`` now lists the remaining items.
+Both ended ``SIGNOFF FAIL``. With ``signoff/pending`` brought up to date,
+both configurations ran again in full with ``--record``, which wrote
+``runs/signoff.csv``, and both ended ``SIGNOFF OPEN`` with the same
+figures: every remaining miss stands in the pending list.
 
 Own checks on the final database
 --------------------------------

@@ -15,13 +15,13 @@ gating.
 The design is **not signed off**. Run 11, the frozen RTL and outline, was
 routed with no router violation in 1 hour 3 minutes and went through
 `signoff` in full in both power configurations. Setup is met in every mode
-and corner, shift timing, DRC, LVS, IR drop, the bench, mutants and coverage
-pass, and both configurations end `SIGNOFF FAIL` on four hold endpoints
-(-3.3 ps), the port skew of five port registers (61.5 ps against 50 ps), one
-net's slew (321 ps against 320 ps), nine unbuffered `scan_in` ports and the
-stale pending list of that run. Utilization is 54.97%, 1.03 points under
-56%. Each open item stands in `signoff/pending` with its figure (run record
-"Closure run on the frozen design").
+and corner, and shift timing, DRC, LVS, IR drop, the bench, mutants and
+coverage pass. Both configurations end `SIGNOFF OPEN`: the remaining misses
+are four hold endpoints (-3.3 ps), the port skew of five port registers
+(61.5 ps against 50 ps), one net's slew (321 ps against 320 ps) and nine
+unbuffered `scan_in` ports, each listed in `signoff/pending` with its figure.
+Utilization is 54.97%, 1.03 points under 56% (run record "Closure run on
+the frozen design").
 
 ## Release 1.0
 
@@ -31,11 +31,12 @@ built in the main checkout with this flow (`make grt`, `make route` and
 configurations and the own checks (`make final-checks`, `make scan-sim`,
 `make views`, `make ir-report`, `make hold-margin`) on its final database.
 They do not come from a `make signoff` on a clean checkout, which was not
-run; the pending list was brought up to date after that sign-off, which was
-not run again.
+run. The last sign-off of each configuration ran with `--record` and wrote
+`runs/signoff.csv`, the figures that later runs are held to.
 
-- Verdicts: `SIGNOFF FAIL` in both configurations (slack, clocks,
-  electrical, record); 25 checks pass in each, DRC and LVS included.
+- Verdicts: `SIGNOFF OPEN` in both configurations (slack, clocks and
+  electrical open, each miss in `signoff/pending`); 25 checks pass in each,
+  DRC and LVS included.
 - Own checks: scan simulation PASS (16 chains, SS and FF, both ends of the
   `scan_en` window, scan DEF traced), views check PASS, IR report PASS,
   four-state run PASS, stagger PASS, SLVT and hold-buffer shares PASS,
@@ -119,8 +120,9 @@ power and IR.
 | slack | fail: hold -3.3 ps at FF, 4 endpoints | same | `dcu:slack:hold/*` |
 | clocks | fail: func port skew 61.5 ps | same | `dcu:clocks:port_skew/func/*` |
 | electrical | fail: slew 321.4 ps, 9 `scan_in` ports unbuffered | same | `dcu:electrical:*` |
-| record | fail: run 8's pending rows | same | brought up to date after the run |
+| record | N/A in the recording run; `runs/signoff.csv` written | same | |
 | frozen, antenna, rebuilt, levels, faults | N/A | N/A | |
+| verdict | `SIGNOFF OPEN` | `SIGNOFF OPEN` | |
 
 ## Open items and known weaknesses
 
