@@ -16,8 +16,9 @@ them. That is 1.03 points below the floorplan's 56% target, and our
 floorplan check fails on it.
 
 The block is not signed off. Sign-off ran on run 11's final database in both
-power configurations (functional and shift), and both end ``SIGNOFF FAIL``
-on the misses below:
+power configurations (functional and shift), and both end ``SIGNOFF OPEN``:
+the misses below are the only ones, and each stands in the project's pending
+list:
 
 .. list-table::
    :header-rows: 1
