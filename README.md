@@ -40,7 +40,10 @@ run. The last sign-off of each configuration ran with `--record` and wrote
 - Own checks: scan simulation PASS (16 chains, SS and FF, both ends of the
   `scan_en` window, scan DEF traced), views check PASS, IR report PASS,
   four-state run PASS, stagger PASS, SLVT and hold-buffer shares PASS,
-  utilization FAIL (54.97%).
+  utilization FAIL (54.97%). `make hold-margin` gives its figures and ends
+  FAIL on the ECO's 304 swaps and 46 renamed nets, which it reads as
+  netlist differences between the two databases. `make checks-bad` saw each
+  own check fail on its broken input.
 - Hand-off: `make views` builds the GDS, LEF abstract, Liberty models for
   func, shift and capture at SS, TT and FF, the netlist, SPEF at each corner,
   the mode SDCs and the scan DEF in `build/views`. The figures that rest on
