@@ -80,9 +80,14 @@ checks-bad: xcheck-bad floorplan-check-bad cells-check-bad scan-sim-bad final-ch
 
 # Change of endpoint slack from global route to the routed, extracted
 # database, from which HOLD_SLACK_MARGIN is set. The two sessions run side
-# by side.
-HOLD_GRT ?= build/flow/results/asap7/dcu/base/5_1_grt
-HOLD_ROUTED ?= build/flow/results/asap7/dcu/base/6_final
+# by side. The routed side is the database before the ECO (5_3_fillcell)
+# with the SPEF that the ECO extracted from it, so that both sides hold one
+# netlist; the final database differs by the ECO's swaps and buffers.
+HOLD_RESULTS ?= build/flow/results/asap7/dcu/base
+HOLD_GRT ?= $(HOLD_RESULTS)/5_1_grt
+HOLD_ROUTED_ODB ?= $(HOLD_RESULTS)/5_3_fillcell.odb
+HOLD_ROUTED_SDC ?= $(HOLD_RESULTS)/5_route.sdc
+HOLD_ROUTED_SPEF ?= $(HOLD_RESULTS)/5_4_eco.spef
 HOLD_DIR = build/hold-margin
 HOLD_SLACKS = DCU_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 1 flow/scripts/hold_margin.tcl
 
@@ -91,7 +96,7 @@ hold-margin:
 	mkdir -p $(HOLD_DIR)
 	DCU_ODB=$(HOLD_GRT).odb DCU_SDC=$(HOLD_GRT).sdc DCU_SLACKS=$(HOLD_DIR)/grt.tsv \
 		$(HOLD_SLACKS) > $(HOLD_DIR)/grt.log 2>&1 & grt=$$!; \
-	DCU_ODB=$(HOLD_ROUTED).odb DCU_SDC=$(HOLD_ROUTED).sdc DCU_SPEF=$(HOLD_ROUTED).spef \
+	DCU_ODB=$(HOLD_ROUTED_ODB) DCU_SDC=$(HOLD_ROUTED_SDC) DCU_SPEF=$(HOLD_ROUTED_SPEF) \
 		DCU_SLACKS=$(HOLD_DIR)/routed.tsv $(HOLD_SLACKS) > $(HOLD_DIR)/routed.log 2>&1; routed=$$?; \
 	wait $$grt || { tail -5 $(HOLD_DIR)/grt.log; exit 1; }; \
 	[ $$routed -eq 0 ] || { tail -5 $(HOLD_DIR)/routed.log; exit 1; }

@@ -72,7 +72,15 @@ export POST_GLOBAL_ROUTE_TCL = $(DCU_FLOW)/scripts/grt_post.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Repair
+# Run 11 with a margin of 20 ps left 4 endpoints short of hold at FF after
+# routing (by 4.1 ps at most), all mended by the threshold voltage ECO, while
+# its hold buffers were already 7.35% of the cell area against 8%. The
+# margin stays at 20 ps.
 export HOLD_SLACK_MARGIN = 20
+# Run 11 met the 320 ps slew limit at global route, and one net of 89 loads
+# then read 321 to 341 ps extracted. Repair aims 10% under the limit, for
+# the error of the global route estimate.
+export SLEW_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DCU_FLOW)/scripts/layer_rc.tcl

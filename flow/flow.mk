@@ -92,15 +92,20 @@ route: grt
 # Timing ECO on the routed database: threshold voltage swaps judged with
 # extracted parasitics, which leave the routing as it is. It writes
 # 5_route.odb over the copy that ORFS makes of 5_3_fillcell.odb, so the
-# final stage starts from it.
+# final stage starts from it. A buffer ECO with incremental routing then
+# mends what a swap cannot (unbuffered input ports, slew, hold with setup
+# to spare), and leaves the database as it is when nothing is left.
 eco: route $(FLOW_RESULTS)/eco.stamp
 
 $(FLOW_RESULTS)/eco.stamp: $(FLOW_RESULTS)/5_3_fillcell.odb \
-		$(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,eco eco_extract eco_names)
+		$(patsubst %,$(DCU_ROOT)/flow/scripts/%.tcl,eco eco_extract eco_names eco_route grt_pre)
 	$(ORFS) run RUN_SCRIPT=$(DCU_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(DCU_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^ECO output, fast' $(FLOW_LOGS)/5_4_eco.log
 	grep -E '^ECO' $(FLOW_LOGS)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(DCU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	grep -qE '^ECO route: (nothing to change|written)' $(FLOW_LOGS)/5_5_eco_route.log
+	grep -E '^ECO route' $(FLOW_LOGS)/5_5_eco_route.log
 	touch $@
 
 final: eco

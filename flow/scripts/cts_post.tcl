@@ -96,7 +96,7 @@ dict for {group net} $group_roots {
 set ::tap_buffer_delay 20e-12
 set ::tap_wire_delay 0.3e-12
 
-proc hang_on_tap {name pin_name root advance prefix index {reference ""}} {
+proc hang_on_tap {name pin_name root advance prefix index {reference ""} {closest 0}} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set pin [$inst findITerm $pin_name]
@@ -175,7 +175,11 @@ proc hang_on_tap {name pin_name root advance prefix index {reference ""}} {
           continue
         }
         set estimate [expr {$time + $::tap_buffer_delay + $distance * $::tap_wire_delay}]
-        if {$estimate <= $bound && ($best eq "" || $estimate > [lindex $best 2])} {
+        if {$closest} {
+          if {$best eq "" || abs($estimate - $bound) < abs([lindex $best 2] - $bound)} {
+            set best [list $net $time $estimate $distance]
+          }
+        } elseif {$estimate <= $bound && ($best eq "" || $estimate > [lindex $best 2])} {
           set best [list $net $time $estimate $distance]
         }
         if {$earliest eq "" || $estimate < [lindex $earliest 2]} {
@@ -220,22 +224,24 @@ dict for {name root} $::sram_clock_nets {
   dict set taps $name [hang_on_tap $name clk $root 70e-12 sram_clock [dict size $taps]]
 }
 
-# A retiming flop captures the tail of a chain on the undelayed clock. Its
-# tap is 10 ps ahead of that tail flop at FF, for its hold time. Run 9 set
-# 30 ps, and the taps came 30 to 160 ps ahead of the group mean at SS.
-set index 0
-dict for {name root} $::retime_clock_nets {
-  dict set taps $name [hang_on_tap $name CLK $root 10e-12 retime_clock $index]
-  incr index
-}
-
-# A lockup latch closes on the rising edge while scan_in, timed from the
-# mean arrival, may change right after it. Its tap is 20 ps ahead of the
-# group 0 mean at FF, which leaves its port skew inside 50 ps at SS.
+# Retiming flops and lockup latches are port registers in func, held to
+# 50 ps of the core_clk mean at SS. Run 11 set the retiming taps 10 ps ahead
+# of their tail flops at FF and the lockup taps 20 ps ahead of the group 0
+# mean, each as the latest tap under that bound. Their pins came 20 to 34 ps
+# ahead at FF, which grew to 62 ps at SS on the routed database (sign-off's
+# port skew, scan_retime_6). Each now takes the tap whose estimate is
+# closest to the group 0 mean at FF. The hold of the tail to retiming flop
+# and scan_in to lockup latch paths this costs is left to hold repair, which
+# can reach both now that every scan_in port has a buffer.
 set group0_mean [mean_arrival [clock_sinks [dict get $group_roots 0]] min]
 set index 0
+dict for {name root} $::retime_clock_nets {
+  dict set taps $name [hang_on_tap $name CLK $root 0.0 retime_clock $index $group0_mean 1]
+  incr index
+}
+set index 0
 dict for {name root} $::lockup_clock_nets {
-  dict set taps $name [hang_on_tap $name CLK $root 20e-12 lockup_clock $index $group0_mean]
+  dict set taps $name [hang_on_tap $name CLK $root 0.0 lockup_clock $index $group0_mean 1]
   incr index
 }
 detailed_placement

@@ -112,9 +112,12 @@ for {set round 0} {$round < 6} {incr round} {
   if {![llength $ends]} {
     break
   }
+  # Path ends go stale at the next timing query or edit, so the cells of
+  # every path are taken first.
+  set cell_lists [lmap end $ends {path_cells $end}]
   set changed 0
-  foreach end $ends {
-    foreach inst [path_cells $end] {
+  foreach cells $cell_lists {
+    foreach inst $cells {
       set name [get_full_name $inst]
       if {[string match hold* $name]} {
         continue
@@ -136,6 +139,79 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# Port register taps
+# Lockup latches and retiming flops hang on taps of their own, and sign-off
+# holds them, as port registers, to 50 ps of the core_clk mean in func. Run
+# 11 set its lockup taps 20 ps ahead of the group 0 mean at FF, and they came
+# up to 67 ps ahead at SS. A tap buffer whose sink is more than 30 ps ahead
+# of the mean over the register clock pins at SS becomes one step slower,
+# and one more than 30 ps behind it one step faster. This runs ahead of the
+# hold rounds below, which then mend what a slower tap costs.
+proc core_arrival {pin_name scene side} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* $scene ^$side core_clk ^ (clock prop)*" [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc register_clock_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set inst [$pin instance]
+    if {![regexp {^(DFF|SDF|DLL)} [get_property $inst ref_name]]} {
+      continue
+    }
+    set time [core_arrival [get_full_name $pin] slow max]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 940 "No core_clk arrival at any register clock pin."
+  }
+  return [expr {$total / $count}]
+}
+
+set mean [register_clock_mean]
+set moved 0
+foreach inst [get_cells -quiet {lockup_clock_buffer_* retime_clock_buffer_*}] {
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set time [core_arrival [get_full_name $sink] slow max]
+    if {$time eq ""} {
+      utl::error FLW 941 "No core_clk arrival at [get_full_name $sink]."
+    }
+    set step 0
+    if {$time < $mean - 30.0} {
+      set step -1
+    } elseif {$time > $mean + 30.0} {
+      set step 1
+    }
+    set swapped_to [expr {$step == 0 ? "" : [swapped_name [get_property $inst ref_name] $step]}]
+    puts [format "ECO tap %s: %s at %.1f ps at SS, mean %.1f ps%s" [get_full_name $inst] \
+      [get_full_name $sink] $time $mean [expr {$swapped_to eq "" ? "" : ", now $swapped_to"}]]
+    if {$swapped_to ne ""} {
+      replace_cell $inst [lib_cell_named $swapped_to]
+      incr moved
+    }
+  }
+}
+incr swapped $moved
+puts "ECO taps: $moved tap buffers swapped for port skew"
+
 # Hold at FF: cells on a failing path with setup slack to spare at SS
 # become one step slower
 for {set round 0} {$round < 6} {incr round} {
@@ -144,9 +220,10 @@ for {set round 0} {$round < 6} {incr round} {
   if {![llength $ends]} {
     break
   }
+  set cell_lists [lmap end $ends {path_cells $end}]
   set changed 0
-  foreach end $ends {
-    foreach inst [path_cells $end] {
+  foreach cells $cell_lists {
+    foreach inst $cells {
       set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
       set spare [get_property $output slack_max]
       if {$spare eq "" || $spare < 60.0} {
@@ -166,22 +243,6 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
-
-# Lockup latch taps
-# The lockup latches' taps were set 20 ps ahead of the group 0 mean at FF,
-# which left some of them up to 67 ps ahead of the core_clk mean at SS,
-# past the 50 ps of port skew (run 11, first sign-off). Their tap buffers
-# become one step slower.
-set slowed 0
-foreach inst [get_cells -quiet lockup_clock_buffer_*] {
-  set slower [swapped_name [get_property $inst ref_name] -1]
-  if {$slower ne ""} {
-    replace_cell $inst [lib_cell_named $slower]
-    incr slowed
-  }
-}
-incr swapped $slowed
-puts "ECO lockup taps: $slowed tap buffers made slower"
 
 report_corners "ECO output"
 puts "ECO: $swapped threshold voltage swaps, routing unchanged"

@@ -16,6 +16,9 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
 }
 read_db $::env(DCU_ODB)
+# The ECO's SPEF carries the nets that eco_names.tcl renames apart from
+# instances of the same name; both sides take the same names.
+source $root/flow/scripts/eco_names.tcl
 set ::clock_tree_built 1
 read_sdc $::env(DCU_SDC)
 source $platform/setRC.tcl

@@ -151,6 +151,25 @@ proc remove_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
+# Every scan_in port enters through a buffer of its own beside the pin, as
+# sign-off's port_buffers item asks. Without it, nine ports of run 11 drove
+# their chain head or lockup latch directly, and four such paths missed hold
+# by up to 3.3 ps at FF with no cell on them for the ECO to slow down.
+proc input_buffer {block port_net chain} {
+  set bterm [lindex [$port_net getBTerms] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    utl::error FLW 935 "Port [$bterm getName] has no placed pin."
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
 proc place_beside {inst anchor} {
   lassign [$anchor getLocation] x y
   $inst setLocation $x $y
@@ -176,7 +195,7 @@ for {set group 0} {$group < $groups} {incr group} {
     set ordered [lmap flop [chain_order [lindex $clusters $local]] {lindex $flop 2}]
     set first [lindex $ordered 0]
     set last [lindex $ordered end]
-    set in_net [port_net $block "scan_in\[$chain\]"]
+    set in_net [input_buffer $block [port_net $block "scan_in\[$chain\]"] $chain]
     set out_net [fresh_output_net $block "scan_out\[$chain\]"]
     set lockup ""
     set retime ""
