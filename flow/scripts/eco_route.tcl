@@ -67,24 +67,29 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
-# The path ends go stale at the next timing query, so their pins are
-# taken first.
-set hold_ends [lmap end [sta::find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0] {get_full_name [$end pin]}]
-set hold_pins {}
-foreach name $hold_ends {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    puts "ECO route: hold miss at port $name left"
-    continue
+# Hold misses at FF whose endpoint has setup to spare at SS. The path ends
+# go stale at the next timing query, so their pins are taken first, each
+# once: an endpoint comes once for each path group.
+proc hold_misses {} {
+  set names [lsort -unique [lmap end [sta::find_timing_paths -path_delay min -scenes fast \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {get_full_name [$end pin]}]]
+  set pins {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "ECO route: hold miss at port $name left"
+      continue
+    }
+    set spare [get_property $pin slack_max]
+    if {$spare ne "" && $spare >= 40.0} {
+      lappend pins $pin
+    } else {
+      puts "ECO route: hold miss at $name left, [expr {$spare eq "" ? "no" : $spare}] ps of setup"
+    }
   }
-  set spare [get_property $pin slack_max]
-  if {$spare ne "" && $spare >= 60.0} {
-    lappend hold_pins $pin
-  } else {
-    puts "ECO route: hold miss at [get_full_name $pin] left, [expr {$spare eq "" ? "no" : $spare}] ps of setup"
-  }
+  return $pins
 }
+set hold_pins [hold_misses]
 
 puts "ECO route: [llength $port_nets] unbuffered input ports, [dict size $slew_loads] nets over the slew limit, [llength $hold_pins] hold misses to buffer"
 if {![llength $port_nets] && ![dict size $slew_loads] && ![llength $hold_pins]} {
@@ -142,16 +147,24 @@ dict for {net_name pins} $slew_loads {
   incr index
 }
 
+# One buffer in front of each missing endpoint a round, until hold is met
+# or no miss has setup to spare. A new net has no extracted parasitics and
+# is timed without wire; each buffer sits beside its endpoint.
 set index 0
-foreach pin $hold_pins {
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-  set x [expr {[$box xMin] / $scale}]
-  set y [expr {[$box yMin] / $scale}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name eco_hold_buffer_$index -net_name eco_hold_buffered_$index
-  puts "ECO route: [get_full_name $pin] behind eco_hold_buffer_$index"
-  incr index
+for {set round 0} {$round < 4 && [llength $hold_pins]} {incr round} {
+  foreach pin $hold_pins {
+    set slack [get_property $pin slack_min]
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {[$box xMin] / $scale}]
+    set y [expr {[$box yMin] / $scale}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_hold_buffer_$index -net_name eco_hold_buffered_$index
+    puts [format "ECO route: hold round %d, %s at %.1f ps behind eco_hold_buffer_%d" $round [get_full_name $pin] $slack $index]
+    incr index
+  }
+  set hold_pins [hold_misses]
 }
+report_corners "ECO route buffers placed (new nets without wire)"
 
 # Legalise the new buffers only
 set added {}
@@ -195,7 +208,38 @@ set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbos
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$drt_args
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched. That net loses its wires too and the router runs
+# again, at most four times. Its output is captured to find the pin, and
+# printed after each try.
+for {set try 0} {1} {incr try} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route {*}$drt_args} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$try >= 4 || ![llength $pins]} {
+    error "ECO route: detailed routing failed: $message"
+  }
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $pin_name]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO route: no net at $pin_name"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO route: try $try stopped at $pin_name without an access point; [$net getName] loses its wires"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
