@@ -202,7 +202,7 @@ group 3 at SS (routed)          2,749 ps    2,284 ps
 utilization                     57.5%       54.97%
 ==============================  ==========  ==========
 
-``runs/routed.png`` (``make routed-picture``) is this run's GDS, and
+``runs/routed.png`` (``make routed-picture``) showed this run's GDS until run 12's replaced it, and
 ``runs/placed.png`` (``make picture``) its placed database.
 
 Hold margin

@@ -12,16 +12,18 @@ gating.
 
 ![Placed dcu (run 11, make picture): twelve SRAMs in two rows of six with three channels each, the band between them, flops coloured by unit, and the clock entry at the east edge](runs/placed.png)
 
-The design is **not signed off**. Run 11, the frozen RTL and outline, was
-routed with no router violation in 1 hour 3 minutes and went through
-`signoff` in full in both power configurations. Setup is met in every mode
-and corner, and shift timing, DRC, LVS, IR drop, the bench, mutants and
-coverage pass. Both configurations end `SIGNOFF OPEN`: the remaining misses
-are four hold endpoints (-3.3 ps), the port skew of five port registers
-(61.5 ps against 50 ps), one net's slew (321 ps against 320 ps) and nine
-unbuffered `scan_in` ports, each listed in `signoff/pending` with its figure.
-Utilization is 54.97%, 1.03 points under 56% (run record "Closure run on
-the frozen design").
+The design is **not signed off**. Run 12, the latest run of the flow on
+main (frozen RTL and outline), was routed with no router violation in 1 hour
+8 minutes and went through `signoff` in full in both power configurations.
+Slew, the `scan_in` port buffers and utilization (55.01%) now pass, with
+DRC, LVS, IR drop, the bench, mutants, coverage and shift timing. Both
+configurations end `SIGNOFF FAIL`: setup misses by 9.4 ps at SS on three
+endpoints behind the `fill_valid` port, one hold endpoint by 2.6 ps at FF
+(`scan_in[15]` to its lockup latch), and the func port skew of four port
+registers is 57.2 ps against 50 ps. Both sign-off runs used run 11's pending
+list; `signoff/pending` now lists these items with run 12's figures (run
+record "Second closure run"). Release 1.0 (run 11) stays the tagged
+release.
 
 ## Release 1.0
 
@@ -62,38 +64,41 @@ channels 15.876 um.
 
 ## Targets and results
 
-Run 11 figures come from its final database at commit e7e5eb2 (the flow
-files are those of commit 17e5c67): sign-off in both power configurations
-and the own checks. The bench figures come from sign-off's bench, coverage
-and mutant checks on the frozen RTL in the same runs.
+Run 12 figures come from its final database, built with the flow files of
+commit c1d758b (the ECO stage as on main, whose buffer ECO with routing is
+off by default): sign-off in both power configurations and the own checks
+(`make final-checks`, `make scan-sim`, `make views`, `make hold-margin`).
+`make ir-report` was not run on run 12; its IR figures are sign-off's. The
+bench figures come from sign-off's bench, coverage and mutant checks on the
+frozen RTL in the same runs.
 
-| Target | Specification | Measured (run 11) | Source |
+| Target | Specification | Measured (run 12) | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: func +5.3 ps at SS, +129.8 ps at TT; shift and capture met | sign-off `slack` |
-| Hold | met at FF, 10 ps uncertainty, every mode | shift met; func and capture -3.3 ps at FF on 4 endpoints (`scan_in` to a lockup latch or a group 0 chain head) | sign-off `slack` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | func -9.4 ps at SS on 3 endpoints behind the `fill_valid` port (TNS -27.6 ps), +101.5 ps at TT; shift and capture met | sign-off `slack` |
+| Hold | met at FF, 10 ps uncertainty, every mode | shift met (+2.8 ps at FF); func and capture -2.6 ps at FF on 1 endpoint (`scan_in[15]` to `scan_lockup_15`) | sign-off `slack` |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
 | Snoop to invalidation | at most 8 cycles | 8 cycles | bench `test=latency` |
 | Fills | `TRACKER_ENTRIES / 64` per cycle | 37.1 per 100 cycles at 24 entries (0.989 of the target) | bench `test=workload` |
 | `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
-| Port budgets | snoop 500 ps, cluster 450 ps, command 350 ps | set as specified; their paths meet setup everywhere and hold but for the 4 `scan_in` endpoints above | sign-off `sdc`, `slack` |
-| Port skew | port registers within 5% of the period of the mean | shift met; func 61.5 ps at SS against 50 ps on 5 of 1,870, the retiming flop `scan_retime_6` the worst | sign-off `clocks` |
-| Clock pin slew | 60 ps at TT | met | sign-off `clocks` |
-| Cells | about 50,000 placed | 49,867 placed; 62,100 at the final database with the tree and 9,564 hold buffers | `make cells-check` |
-| Utilization | 56% of the core less the macros | 54.97% (77.0% counting the macros) | `make final-checks` |
+| Port budgets | snoop 500 ps, cluster 450 ps, command 350 ps | set as specified; the `fill_valid` input path misses setup by 9.4 ps at SS, the `scan_in[15]` path hold by 2.6 ps at FF | sign-off `sdc`, `slack` |
+| Port skew | port registers within 5% of the period of the mean | shift met; func 57.2 ps at SS, 54.1 at TT, 53.3 at FF against 50 ps on 4 of 1,870, `u_cp.cp_req_ready` the worst (late); retiming flops and lockup latches within | sign-off `clocks` |
+| Clock pin slew | 60 ps at TT | met, 49.3 ps | sign-off `clocks` |
+| Cells | about 50,000 placed | 49,885 placed; 62,159 at the final database with the tree and 9,577 hold buffers | `make cells-check`, sign-off `size` |
+| Utilization | 56% of the core less the macros | 55.01% (77.1% counting the macros), within the 1 point bound | `make final-checks` |
 | Outline | about 1.5:1 | 1.53:1, die 36,027.8 um2 | `flow/outline.mk` |
 | Pin edges, layers | snoop south, cluster north, command west, scan east; signals M1 to M7 | 386 ports on their edges; signals on M2 to M7, M8 and M9 power only | `make final-checks`, sign-off `routing` |
-| SLVT | at most 28% of cells | 8.5% | `make final-checks` |
-| Hold buffers | under 8% of cell area | 9,564 cells, 697.2 um2, 7.35% | `make final-checks` |
-| Stagger | 0.5 ns between groups | 478.0, 496.3, 493.0 ps at TT at the group mux inputs (routed, extracted), group 3 at 2,284 ps at SS; at the flops 273, 471 and 395 ps | `make final-checks`, `doc/scan_chains.rst` |
+| SLVT | at most 28% of cells | 8.3% | `make final-checks` |
+| Hold buffers | under 8% of cell area | 9,577 cells, 698.2 um2, 7.35% | `make final-checks` |
+| Stagger | 0.5 ns between groups | 478.0, 496.7, 493.6 ps at TT at the group mux inputs (routed, extracted), group 3 at 2,286 ps at SS; at the flops 266, 481 and 407 ps | `make final-checks`, `doc/scan_chains.rst` |
 | Chains | 16, within 5% inside a group, lockup latch at each group crossing | 701 to 702, 689, 673 and 722 flops; 12 lockup latches | `make final-checks` |
-| Scan | shift simulation through every chain | PASS at SS and FF, both ends of the `scan_en` window; 1,920 of 22,310 captured bits (SRAM read data) unknown and not compared | `make scan-sim` |
-| IR drop, functional | 3% at 1.25 times the burst peak, 4 mW a SRAM | 94.28 mW; VDD 2.365% (16.6 mV) at the peak, 2.96% at 1.25 times; VSS 0.826% | sign-off `power`, `ir`; `make ir-report` |
-| IR drop, shift | 3% with every flop toggling each shift cycle | 26.85 mW; VDD 0.759% (5.3 mV), VSS 0.354%; 1.000 toggles per flop and pulse | sign-off `power`, `ir`; `make ir-report` |
+| Scan | shift simulation through every chain | PASS at SS and FF, both ends of the `scan_en` window; captured SRAM read data bits unknown and not compared | `make scan-sim` |
+| IR drop, functional | 3% at 1.25 times the burst peak, 4 mW a SRAM | 94.35 mW; VDD 2.362% (16.5 mV) at the peak, VSS 0.821%; the 1.25 times case was not rerun (run 11: 2.96%) | sign-off `power`, `ir` |
+| IR drop, shift | 3% with every flop toggling each shift cycle | 26.89 mW; VDD 0.759% (5.3 mV), VSS 0.393%; toggles per flop not recounted (run 11: 1.000) | sign-off `power`, `ir` |
 | DRC, LVS | no class beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 443 of 443 lines, 213 of 213 branches | sign-off `coverage` |
-| Detailed routing | inside one session | 1 hour 3 minutes, 6 iterations (run 8: 3 hours 32 minutes) | run 11 |
+| Detailed routing | inside one session | 1 hour 8 minutes, 8 iterations (run 11: 1 hour 3 minutes; run 8: 3 hours 32 minutes) | run 12 |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
@@ -108,50 +113,64 @@ apply.
 
 `signoff run signoff/dcu.toml` (functional power case) and
 `signoff run signoff/dcu.toml -D variant=shift` (shift power case) on run
-11's final database, in full. Both configurations share every check but
-power and IR.
+12's final database, in full, with six threads each, side by side. Both
+configurations share every check but power and IR. They ran with the
+pending list of run 11, which is why they end `SIGNOFF FAIL`: the setup miss
+was not listed, and the slew and port buffer rows no longer failed. The
+pending list has since been brought up to run 12's misses; the verdict with
+it was not run, and it would be `SIGNOFF OPEN` at best, since setup, hold
+and port skew still fail.
 
 | Check | Functional case | Shift case | Pending item |
 |---|---|---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass | pass | |
 | size, equiv, rtl, structure, crossings | pass | pass | |
 | placement, macros, grid, routing | pass | pass | |
-| power | pass, 94.28 mW | pass, 26.85 mW | |
-| ir | pass, VDD 2.365% | pass, VDD 0.759% | |
+| power | pass, 94.35 mW | pass, 26.89 mW | |
+| ir | pass, VDD 2.362% | pass, VDD 0.759% | |
 | drc, lvs | pass | pass | |
-| corners, parasitics, sdc, constrained, exceptions, goals | pass | pass | |
-| slack | fail: hold -3.3 ps at FF, 4 endpoints | same | `dcu:slack:hold/*` |
-| clocks | fail: func port skew 61.5 ps | same | `dcu:clocks:port_skew/func/*` |
-| electrical | fail: slew 321.4 ps, 9 `scan_in` ports unbuffered | same | `dcu:electrical:*` |
-| record | N/A in the recording run; `runs/signoff.csv` written | same | |
+| corners, parasitics, sdc, constrained, exceptions, goals, record | pass | pass | |
+| slack | fail: setup -9.4 ps at SS (3 endpoints), hold -2.6 ps at FF (1 endpoint) | same | `dcu:slack:*` |
+| clocks | open: func port skew 57.2 ps at SS | same | `dcu:clocks:port_skew/func/*` |
+| electrical | fail only on the two pending rows that no longer fail (slew, port buffers); rows removed since | same | |
 | frozen, antenna, rebuilt, levels, faults | N/A | N/A | |
-| verdict | `SIGNOFF OPEN` | `SIGNOFF OPEN` | |
+| verdict | `SIGNOFF FAIL` | `SIGNOFF FAIL` | |
 
 ## Open items and known weaknesses
 
-- The four hold endpoints, the nine `scan_in` ports and the slew net need
-  cells that the threshold-voltage ECO cannot give. An ECO with buffers and
-  incremental routing was tried and stopped, because its detailed route went
-  through every net again. The next run buffers every `scan_in` port in the
-  tree step and repairs slew before routing.
-- The ECO stage is threshold-voltage swaps only: `repair_timing` on the
-  routed database with the extracted SPEF stopped on signal 11.
-- Port skew in func: the worst port register, the retiming flop
-  `scan_retime_6`, sits 62 ps ahead of the `core_clk` mean at SS. Slowing them would cost the tail-to-retime hold
-  (1.9 ps at FF).
-- The stagger at the flops is 273, 471 and 395 ps at TT, since group 0 runs
+- Setup in func misses by 9.4 ps at SS on three endpoints behind the
+  `fill_valid` port (`u_tracker.fill_ready` the worst). The flow's ECO read
+  +3.2 ps there with its own extraction and port budgets. This miss is new
+  in run 12 and has had no attempt of its own.
+- Hold: `scan_in[15]` to `scan_lockup_15` misses by 2.6 ps at FF in func and
+  capture. The ECO slowed that latch's tap for port skew, and the flow's
+  ECO read 11 such misses (-12.5 ps at worst) whose path cells had no setup
+  to spare for a slower threshold voltage.
+- The buffer ECO with incremental routing (`make eco ECO_ROUTE=1`) would
+  mend those hold misses, but its detailed route did not finish on run 12:
+  each try went over the whole block and stopped on a pin without an access
+  point (DRT-1231) on a net it had not touched, with 3,041 and then 4,532
+  violations in the first iteration. It is off by default.
+- Port skew in func: 57.2 ps at SS on four port registers, the worst
+  `u_cp.cp_req_ready`, late on its group tree. The retiming flops and
+  lockup latches now lie within the bound; the remaining spread is the
+  skew inside the group trees.
+- The SRAM taps of bank 2's tag macros are 48.2 and 49.4 ps ahead of their
+  bank registers' mean at FF in the clock report at global route, under the
+  50 ps that the clock section asks for (run 11: at least 51.5 ps).
+- The stagger at the flops is 266, 481 and 407 ps at TT, since group 0 runs
   through its root buffer and a deeper tree while groups 1 to 3 run through
-  their muxes; the steps of the delay line itself are 478 to 496 ps.
-- The tree step's group balance did not hold to routing: the clock report
-  (placement parasitics on the final database) reads the group means 31.3
-  ps apart at FF and 49.4 ps at SS against 10 and 20 ps, and the skew inside
-  groups 2 and 3 is 157 and 136 ps at SS against 120 ps. Inside the tree
-  step, slew and SS arrival readings did not match a fresh session.
-- Utilization came out 1.03 points under 56%, because the tree needed fewer
-  hold buffers than the outline allowed for.
-- `HOLD_SLACK_MARGIN` stays 20 ps in this run; run 11's comparison of global
-  route with the routed database gives 30 ps for the next one
-  (`make hold-margin`).
+  their muxes; the steps of the delay line itself are 478 to 497 ps.
+- The tree step's group balance does not hold to global route: the clock
+  report there (placement parasitics) reads the group means 36.9 ps apart at
+  FF and 40.9 ps at SS against 10 and 20 ps, and the skew inside groups 0, 2
+  and 3 is 146, 158 and 133 ps at SS against 120 ps. Inside the tree step,
+  slew and SS arrival readings did not match a fresh session.
+- Utilization is 55.01%, inside the one point bound by 0.01 point.
+- `HOLD_SLACK_MARGIN` stays 20 ps. `make hold-margin` on run 12 gives 45 ps
+  from the 1st percentile of the hold change (run 11: 30 ps), most of it on
+  scan enable pins with slack to spare; the hold buffers are already 7.35%
+  of the cell area against 8%.
 - The scan simulation leaves 9% of the captured bits unchecked: flops that
   capture SRAM read data, which the kit model drives unknown after a clock
   with the chip enable low.
@@ -168,9 +187,11 @@ power and IR.
   that the entries allow; the unit is built with 24.
 - The window match is placed in the west end of the band rather than its
   south side, since no region holds it there.
-- Sign-off was not run from a clean checkout with `make signoff`. The flow's
-  default thread count is now the 12 that run 11 used, since a run repeats
-  exactly only at one count; a rebuild at another count can differ.
+- Sign-off was not run from a clean checkout with `make signoff`. Run 12
+  reused run 11's synthesis netlist from the build folder (the RTL did not
+  change). The flow's default thread count is the 12 that runs 11 and 12
+  used, since a run repeats exactly only at one count; a rebuild at another
+  count can differ.
 
 ## Tools
 
