@@ -147,7 +147,10 @@ record                 pass (28 figures against run 11's ``runs/signoff.csv``)
 
 Both ended ``SIGNOFF FAIL``. ``signoff/pending`` was then brought up to
 these misses (setup, hold, port skew) and the rows that no longer fail were
-removed; sign-off was not run again with it.
+removed. The functional case then ran again with it (three threads, 35
+minutes) and ended ``SIGNOFF OPEN``: 27 checks passed, slack and clocks open
+with the figures above, electrical passed. The shift case was not run
+again.
 
 Own checks on the final database
 --------------------------------

@@ -21,8 +21,8 @@ configurations end `SIGNOFF FAIL`: setup misses by 9.4 ps at SS on three
 endpoints behind the `fill_valid` port, one hold endpoint by 2.6 ps at FF
 (`scan_in[15]` to its lockup latch), and the func port skew of four port
 registers is 57.2 ps against 50 ps. Both sign-off runs used run 11's pending
-list; `signoff/pending` now lists these items with run 12's figures (run
-record "Second closure run"). Release 1.0 (run 11) stays the tagged
+list; with `signoff/pending` brought up to run 12's figures, the
+functional case ends `SIGNOFF OPEN` (run record "Second closure run"). Release 1.0 (run 11) stays the tagged
 release.
 
 ## Release 1.0
@@ -117,9 +117,9 @@ apply.
 configurations share every check but power and IR. They ran with the
 pending list of run 11, which is why they end `SIGNOFF FAIL`: the setup miss
 was not listed, and the slew and port buffer rows no longer failed. The
-pending list has since been brought up to run 12's misses; the verdict with
-it was not run, and it would be `SIGNOFF OPEN` at best, since setup, hold
-and port skew still fail.
+pending list was then brought up to run 12's misses, and the functional
+case ran again with it (three threads): `SIGNOFF OPEN`, 27 passed, slack and
+clocks open. The shift case was not run again.
 
 | Check | Functional case | Shift case | Pending item |
 |---|---|---|---|
@@ -134,7 +134,7 @@ and port skew still fail.
 | clocks | open: func port skew 57.2 ps at SS | same | `dcu:clocks:port_skew/func/*` |
 | electrical | fail only on the two pending rows that no longer fail (slew, port buffers); rows removed since | same | |
 | frozen, antenna, rebuilt, levels, faults | N/A | N/A | |
-| verdict | `SIGNOFF FAIL` | `SIGNOFF FAIL` | |
+| verdict | `SIGNOFF FAIL`; `SIGNOFF OPEN` with the updated pending list | `SIGNOFF FAIL`; not run again | |
 
 ## Open items and known weaknesses
 
