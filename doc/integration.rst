@@ -8,56 +8,54 @@ south edge, the cluster side to the north edge and the command processor to
 the west edge, brings the clocks, reset and test pins to the east edge, and
 feeds the block from bumps over its M9 straps.
 
-These notes describe release 1.0. Run 13 on main, the same RTL and outline
-routed again after an ECO, ends ``SIGNOFF PASS`` in both power
-configurations; its figures are in the README's target table and its run
-record ("ECO closure run"), and these notes have not been brought up to it.
+These notes describe run 13's final database, which is the frozen RTL and
+outline routed again after an ECO, with parasitics extracted by OpenRCX.
+Every figure here is run 13's unless it names another run. The block holds
+62,159 logic cells of 9,494.3 um2, which fill 55.0% of the core less the
+macros and 77.1% with them. That is 1.0 point below the floorplan's 56%
+target, inside the one-point bound of our floorplan check. Run 14 rebuilt
+the block from a clean checkout with ``make signoff`` and reproduced this
+database exactly (DEF, netlist and constraints byte for byte, SPEF and GDS
+but for their time stamps), with the same sign-off figures.
 
-Every figure here comes from run 11, the run on the frozen RTL and outline
-with the redesigned clock tree, and from its final database, routed and with
-parasitics extracted by OpenRCX. In run 11 the block holds 62,100 logic cells
-of 9,486.8 um2, which fill 54.97% of the core less the macros and 77.0% with
-them. That is 1.03 points below the floorplan's 56% target, and our
-floorplan check fails on it.
-
-The block is not signed off. Sign-off ran on run 11's final database in both
-power configurations (functional and shift), and both end ``SIGNOFF OPEN``:
-the misses below are the only ones, and each stands in the project's pending
-list:
+The block is signed off. Sign-off ran on run 13's final database in both
+power configurations (functional and shift) with an empty pending list. Both
+end ``SIGNOFF PASS``, and both pass again with sign-off's release bars
+applied. The main checks stand as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Check
-     - Run 11, both power configurations
+     - Run 13, both power configurations
    * - Setup
-     - Met in every mode and corner, worst +5.3 ps (func at SS)
+     - Met in every mode and corner, worst +10.3 ps (func at SS)
    * - Hold
-     - Met in shift. In func and capture -3.3 ps at FF on 4 endpoints, from
-       ``scan_in[9]`` to ``scan_lockup_9/D`` and from ``scan_in[1]`` to the
-       head of a group 0 chain. The ``scan_in[1]`` path also misses at SS
-       and TT, by up to 2.1 ps.
+     - Met in every mode and corner, worst +0.1 ps at FF in func and
+       capture, from ``scan_in[15]`` to ``scan_lockup_15/D``. In shift the
+       same path is the worst, +5.1 ps at FF.
    * - Port skew
-     - Met in shift. In func 61.5 ps at SS against 50 ps on 5 of the 1,870
-       port registers, with the retiming flop ``scan_retime_6`` the worst
+     - Met in every mode. In func 41.5 ps at SS (29.6 ps at TT, 31.6 ps
+       at FF) against 50 ps over the 1,870 port registers, with the retiming
+       flop ``scan_retime_10`` the worst at SS
    * - Clock slew
-     - Met at every clock pin
+     - Met at every clock pin, worst 47.7 ps at TT against 60 ps
    * - Data slew
-     - One net over the 320 ps limit, 321.4 ps at SS and 341.1 ps at FF
+     - Met, worst 305 ps at SS and 310.4 ps at FF against the 320 ps limit
    * - Port buffers
-     - 9 ``scan_in`` ports reach logic with no input buffer
+     - Every port reaches logic through a buffer
    * - DRC, LVS, routing, IR
-     - Pass
+     - Pass, with 0 router violations
 
 Pins
 ----
 
 Signal pins sit on the die edge, on M5 at the north and south edges and on M4
 at the east and west edges. Pins are placed once, at the pin placement step
-of placement, and do not move afterwards, so the table gives run 11's pins.
-The port list and the meaning of every port are in the interface
-specification (Ports).
+of placement, and do not move afterwards. The table gives run 13's pins, read
+from its abstract, and they are where run 11 had them. The port list and the
+meaning of every port are in the interface specification (Ports).
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +141,10 @@ The block keeps the rest of the cycle.
 The clock edge in these budgets is the mean arrival of the clock at the
 block's registers at each corner, not the edge at the clock pin. The top must
 therefore balance its own registers against that mean, which is the block's
-insertion delay. For ``core_clk`` it is 444 ps at SS, 334 ps at TT and
-272 ps at FF in run 11, the mean over all 11,181 register clock pins with the
-extracted parasitics and without OCV derate. The constraints that come with
+insertion delay. For ``core_clk`` it is 427 ps at SS, 321 ps at TT and
+261 ps at FF in run 13, as sign-off's clock check measures it: the mean over
+the register clock pins with the extracted parasitics, each pin taken midway
+between its early and late arrival. The constraints that come with
 the views name, for each port budget, the register whose clock arrival is
 nearest that mean (``-reference_pin``).
 
@@ -246,28 +245,32 @@ the last shift pulse:
 
 ``make scan-sim`` applies both ends of the window, 3.0 ns after the fall and
 4.0 ns before the rise, with the stagger cells at their SS and at their FF
-delay. On run 11's final netlist every one of the 16 chains passed in all
-four cases. The 1,920 of 22,310 captured bits that come from SRAM read data
-are unknown in the simulation and are not compared.
+delay. On run 13's final netlist every one of the 16 chains passed in all
+four cases. Of the 22,310 captured bits, 2,304 are unknown in the simulation
+and are not compared. In run 11 the unknown bits were 1,920, all from SRAM
+read data. The simulation does not name the flops behind the run 13 count.
 
-Nine of the 16 ``scan_in`` ports reach their first cell with no input buffer
-in run 11, ``scan_in[1]`` and ``scan_in[9]`` among them, and those two carry
-the four hold misses of sign-off. Every port is timed with its input changing
+Every ``scan_in`` port reaches its first cell through an input buffer in
+run 13. The block's tightest hold path still starts at a scan port. It runs
+from ``scan_in[15]`` to ``scan_lockup_15`` and meets hold at FF by 0.1 ps in
+func and capture and by 5.1 ps in shift. Every port is timed with its input changing
 at the block's clock mean at the earliest (a minimum input delay of 0), so the
 top's own delay to these pins adds to their hold margin.
 
 In shift, group g is clocked from ``scan_clk`` delayed by g stagger steps.
-In run 11 the steps are 478.0, 496.3 and 493.0 ps at TT where the delay line
-enters the group muxes, and group 3 lags group 0 there by 2,284.3 ps at SS
+In run 13 the steps are 478.0, 496.7 and 493.6 ps at TT where the delay line
+enters the group muxes, and group 3 lags group 0 there by 2,286.0 ps at SS
 (``make final-checks``, extracted parasitics). The group trees differ in
 delay, so the steps at the flops differ from those of the delay line. The
-mean shift clock at the four groups' flops arrives 333, 606, 1,077 and
-1,472 ps after the ``scan_clk`` edge at TT (table below), steps of 273, 471
-and 395 ps, and groups 0 and 1 are only 273 ps apart at their flops. The
-latest group 3 flop sees its clock 2,231 ps after the edge at SS, inside the
-2.5 ns high phase. The table's mux column is read at the mux outputs by the
-shift timing session and gives smaller steps (396 to 425 ps at TT) than the
-delay line reading. The two readings have not been reconciled.
+mean shift clock at the four groups' flops arrives 323, 589, 1,070 and
+1,477 ps after the ``scan_clk`` edge at TT (table below), steps of 266, 481
+and 407 ps, and groups 0 and 1 are only 266 ps apart at their flops. At SS
+the mean group 3 flop sees its clock 2,179 ps after the edge, inside the
+2.5 ns high phase. The latest group 3 flop was read only in run 11
+(2,231 ps at SS), since no check on run 13 reports it. The table's mux
+column is read at the mux outputs by the shift timing session and gives
+smaller steps (396 to 426 ps at TT) than the delay line reading. The two
+readings have not been reconciled.
 
 Each chain of groups 1 to 3 starts with a lockup latch and ends with a
 retiming flop, both on the undelayed clock. The chains are written with the
@@ -312,7 +315,7 @@ The IR limit of the block is its own static drop per rail, 3% of the supply
 at 1.25 times the functional peak, given in the specification (Power grid and
 IR drop). Sign-off checks the equivalent 2.4% at the peak, at TT (0.70 V),
 with ideal supplies at the feed points. Sign-off ran both power cases on run
-11's final database:
+13's final database:
 
 .. list-table::
    :header-rows: 1
@@ -324,45 +327,47 @@ with ideal supplies at the feed points. Sign-off ran both power cases on run
      - VSS rise
    * - Functional
      - ``test=workload`` from 3,460 to 4,460 ns, the 1,000-cycle window of the heap-rewrite burst with 99.6 snoop lookups and 100 invalidations per 100 cycles. Each SRAM draws its Liberty power plus 4 mW.
-     - 94.28 mW, of which 82.04 mW in the SRAMs
-     - 2.365%, 16.6 mV
-     - 0.826%, 5.8 mV
+     - 94.39 mW, of which 82.04 mW in the SRAMs
+     - 2.363%, 16.5 mV
+     - 0.821%, 5.8 mV
    * - Functional at 1.25 times
      - the same, scaled
-     - 117.9 mW
-     - 2.957%, 20.7 mV
-     - 1.033%, 7.2 mV
+     - 118.0 mW
+     - 2.953%, 20.7 mV
+     - 1.026%, 7.2 mV
    * - Shift
      - ``test=shift`` from 4,783.5 to 6,283.5 ns, 300 shift pulses at 5 ns. The SRAMs are disabled and draw their Liberty power at that activity (8.02 mW).
-     - 26.85 mW
+     - 26.90 mW
      - 0.759%, 5.3 mV
-     - 0.354%, 2.5 mV
+     - 0.393%, 2.8 mV
 
 Static drop is linear in the load current, so the 1.25 times row is the
 functional row scaled. The worst VDD drop in the functional case sits at a
-hold buffer on the read data of bank 0's second tag SRAM (``hold15203``, at
+hold buffer on the read data of bank 0's second tag SRAM (``hold15173``, at
 34.2, 26.2 um), 26.5 um from the nearest VDD bump, because no VDD bump lies
 west of x = 50 um or south of y = 50 um. The worst VSS rise sits at a clock
-buffer of bank 0's registers (``clock_split_3_1``, at 33.8, 74.0 um), 9.9 um
-from the nearest VSS bump. In shift both sit at the buffer ``place4450``
-(34.2, 33.6 um), 20.0 um from the nearest VDD bump and 13.3 um from the
-nearest VSS bump.
+buffer of bank 0's registers (``clock_split_4_1``, at 33.8, 74.0 um), 9.9 um
+from the nearest VSS bump. In shift both sit at a clock buffer on the gated
+clock of bank 0's second tag read registers
+(``clkbuf_4_14_0_g_bank[0].u_bank.g_tag_read[1].u_gate.gclk``, at 33.9,
+34.8 um for VDD and at 33.9, 34.6 um for VSS), 19.3 um from the nearest VDD
+bump and 13.8 um from the nearest VSS bump.
 
-Of the block's 3%, run 11 uses 2.957% on VDD at 1.25 times the burst, which
-leaves 0.04 points. Everything between the chip's supply and the bumps
+Of the block's 3%, run 13 uses 2.953% on VDD at 1.25 times the burst, which
+leaves 0.05 points. Everything between the chip's supply and the bumps
 (package, bumps and any redistribution above M9) is outside this figure and
 must fit in the chip's own allowance, which the specification does not give.
 The top should also allow for both rails at once. A cell sees the VDD drop
 plus the VSS rise at its own place, at most 4.0% (27.9 mV) at 1.25 times the
-burst in run 11, since the two worst points lie apart. Each block draws about
-135 mA in the burst (168 mA at 1.25 times), about 11 mA for each VDD bump on
+burst in run 13, since the two worst points lie apart. Each block draws about
+135 mA in the burst (169 mA at 1.25 times), about 11 mA for each VDD bump on
 average.
 
 ``make ir-report`` prints these figures from sign-off's output folders of the
 two power cases (``IR_FUNC`` and ``IR_SHIFT``, by default
 ``build/signoff/dcu-func`` and ``build/signoff/dcu-shift``). It fails unless
 every chain cell toggles on at least 99% of its clock pulses in the shift
-case, which is the specification's shift case. In run 11 every one of the
+case, which is the specification's shift case. In run 13 every one of the
 11,167 chain cells toggled on each pulse (1.000 on average and at the
 lowest), and the report passed both cases. ``make ir-report-bad`` shows it
 failing on broken copies of those folders.
@@ -375,7 +380,7 @@ Hand-off views
 and against the sessions that wrote them. Each timing model is written in an
 OpenROAD session of its own with one mode and one corner loaded, because with
 several corners loaded the fast model gets the slow clock-to-output. The
-status below is that of run 11's final database, on which the check passes.
+status below is that of run 13's final database, on which the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -383,22 +388,22 @@ status below is that of run 11's final database, on which the check passes.
 
    * - View
      - Files
-     - Status (run 11, final database)
+     - Status (run 13, final database)
    * - GDS
      - ``dcu.gds``
-     - Copied from the final database's stream. Check passes: 215 structures, with ``dcu`` the only top cell.
+     - Copied from the final database's stream. Check passes: 220 structures, with ``dcu`` the only top cell.
    * - LEF abstract
      - ``dcu.lef``
      - Check passes: 154.44 x 233.28 um, 384 signal pins, none off its edge, obstructions on M1 to M7 only, VDD and VSS on M8 and M9.
    * - Timing models
      - ``dcu_MODE_CORNER.lib`` for the modes ``func``, ``shift`` and ``capture`` and the corners ``slow``, ``typical`` and ``fast``
-     - Check passes: every clock-to-output arc lies within 3% (at least 5 ps) of the arrival that the model's own session measured, on 130 outputs in func and capture and 70 in shift. The latest output of each model lies 1.1% to 1.6% above its session, for example ``fill_ready`` in func at SS at 698.0 ps against 687.9 ps.
+     - Check passes: every clock-to-output arc lies within 3% (at least 5 ps) of the arrival that the model's own session measured, on 130 outputs in func and capture and 70 in shift. The latest output of each model lies 1.1% to 1.6% above its session, for example ``fill_ready`` in func at SS at 704.3 ps against 694.1 ps.
    * - Netlists
      - ``dcu.v``, ``dcu_pg.v`` (with supplies)
-     - The scan simulation passes on ``dcu.v``. No net of run 11's final database shares its name with an instance, so the views rename none. Where one does, which Verilog does not allow, the views add ``_net`` to the net's name in the netlists and the SPEF alike.
+     - The scan simulation passes on ``dcu.v``. No net of run 13's final database shares its name with an instance, so the views rename none. Where one does, which Verilog does not allow, the views add ``_net`` to the net's name in the netlists and the SPEF alike.
    * - SPEF
      - ``dcu_slow.spef``, ``dcu_typical.spef``, ``dcu_fast.spef``
-     - Check passes: 63,034 nets, 384 ports. The kit has one set of extraction rules, so the three files are one OpenRCX extraction.
+     - Check passes: 63,079 nets, 384 ports. The kit has one set of extraction rules, so the three files are one OpenRCX extraction.
    * - Constraints
      - ``sdc/dcu_func.sdc``, ``sdc/dcu_shift.sdc``, ``sdc/dcu_capture.sdc``
      - Check passes: self-contained, every object in the netlist, each mode's case analysis present.
@@ -410,14 +415,14 @@ The models carry no OCV derate, so the top applies its own. Their headers say
 what they rest on. Three points need care:
 
 * The shift models have no arcs for the outputs that only the delayed groups
-  launch in that mode (60 in run 11, from ``scan_clk_g1`` and
+  launch in that mode (60 in run 13, from ``scan_clk_g1`` and
   ``scan_clk_g3``), since a model arc starts at a clock
   pin. Those outputs carry no test data in shift.
 * In shift the models hold ``scan_en`` through what it drives, the stagger
   select and the SRAM chip enables, instead of on its port. With the port
   held at 1, OpenSTA takes the clock gates' conditional arc, which passes only
   the falling clock edge, and 10,583 of 11,181 registers see no rising shift
-  clock (run 11, at every corner). The mode's own constraints still hold the
+  clock (run 13, at every corner). The mode's own constraints still hold the
   port, so timing read from ``sdc/dcu_shift.sdc`` has the same gap.
 * The capture models' ``scan_en`` arcs end at the SRAM chip enables among
   other pins (12 SRAM pins on port paths), so they rest on the SRAM view.
@@ -431,7 +436,7 @@ These figures rest on estimates, not on measured or characterized data:
   with a 10% derate (specification, Timing budgets). Every SRAM arc in sign-off's
   timing, and the capture models' ``scan_en`` arcs, are estimates.
 * Parasitics at SS and FF. The kit has one set of extraction rules, so the
-  slow and fast timing of run 11 use the same extracted parasitics as TT.
+  slow and fast timing of run 13 use the same extracted parasitics as TT.
 * SRAM power. The kit's model gives the SRAMs' Liberty power, and the
   functional case adds the specification's 4 mW to every SRAM, so the
   functional power and drop are estimates.

@@ -12,3 +12,5 @@ run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF)
 11,final (routed with 0 router violations; ECO; sign-off in full),5.3,0.0,-3.3,0,0,9486.8,62100,14_closure_run.rst
 12,final (routed with 0 router violations; threshold voltage ECO; sign-off in full),-9.4,-27.6,-2.6,0,0,9494.3,62159,15_second_closure_run.rst
 13,final (run 12 route; ECO with a full new detailed route; SIGNOFF PASS in both configurations),10.3,0.0,0.1,0,0,9494.3,62159,16_eco_closure_run.rst
+14,final (make signoff on a clean checkout; SIGNOFF PASS in both configurations; own checks pass),10.3,0.0,0.1,0,0,9494.3,62159,17_clean_checkout_signoff.rst
+15,global route (tree step trials; trial 15e),-21.8,-191.0,-3.8,0,,9436.2,61488,18_tree_step_trials.rst

@@ -12,16 +12,15 @@ gating.
 
 ![Placed dcu (run 11, make picture): twelve SRAMs in two rows of six with three channels each, the band between them, flops coloured by unit, and the clock entry at the east edge](runs/placed.png)
 
-Run 13 is signed off: `signoff` ends `SIGNOFF PASS` in both power
-configurations (29 checks passed in each) with an empty `signoff/pending`.
-It is run 12's routed database (frozen RTL and outline) through the new ECO
-stage: threshold voltage swaps judged against the port budgets that
-sign-off itself chooses, port register skew measured as sign-off measures
-it, and one split clock buffer fed a level higher, with a full new detailed
-route (run record "ECO closure run"). Setup is +10.3 ps at SS, hold +0.1 ps
-at FF, port skew 41.5 ps against 50 ps. It was not built by `make signoff`
-from a clean checkout (see below). Release 1.0 (run 11) stays the tagged
-release.
+The block is signed off. Run 14 is `make signoff` on a clean checkout of
+commit d422d30 with an empty build folder: it rebuilt the block from the
+RTL to GDS, ECO stage included, and `signoff` ends `SIGNOFF PASS` in both
+power configurations (29 checks passed in each) with an empty
+`signoff/pending`, and the project's own checks pass (scan simulation,
+final checks, hand-off views). It reproduced run 13's database and figures
+exactly (run record "Clean checkout sign-off"): setup +10.3 ps at SS, hold
++0.1 ps at FF, port skew 41.5 ps against 50 ps. Sign-off's release bars
+pass as well. Release 1.0 (run 11) stays the tagged release.
 
 ## Release 1.0
 
@@ -62,15 +61,16 @@ channels 15.876 um.
 
 ## Targets and results
 
-Run 13 figures come from its final database: run 12's routed database
-(built with the flow files of commit c1d758b) through the ECO stage of this
-commit, run in a variant folder and copied in, then `make final`; sign-off
-in both power configurations and the own checks (`make final-checks`,
-`make scan-sim`, `make views`, `make ir-report` on the sign-off folders).
-The bench figures come from sign-off's bench, coverage and mutant checks on
-the frozen RTL in the same runs.
+Run 14 figures come from its final database, built by `make signoff` on a
+clean checkout (see above), and from the sign-off runs and own checks that
+`make signoff` ran on it; `make ir-report` read its two sign-off folders.
+Where a source below was not part of `make signoff`, the figure is run
+13's, whose final database run 14 reproduced byte for byte (DEF, netlist,
+SDC; SPEF and GDS but for their time stamps). The bench figures come from
+sign-off's bench, coverage and mutant checks on the frozen RTL in the same
+runs.
 
-| Target | Specification | Measured (run 13) | Source |
+| Target | Specification | Measured (run 14) | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: func +10.3 ps at SS, +95.9 ps at TT; shift and capture +1.2 ns | sign-off `slack` |
 | Hold | met at FF, 10 ps uncertainty, every mode | met: func +0.1 ps and capture +0.1 ps at FF, shift +5.1 ps | sign-off `slack` |
@@ -96,7 +96,7 @@ the frozen RTL in the same runs.
 | DRC, LVS | no class beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 443 of 443 lines, 213 of 213 branches | sign-off `coverage` |
-| Detailed routing | inside one session | 1 hour 8 minutes in the route stage (run 12), then 1 hour 14 minutes in the ECO's full new route; about 3 hours 10 minutes from global route to sign-off | runs 12 and 13 |
+| Detailed routing | inside one session | 1 hour 4 minutes in the route stage, then 1 hour 3 minutes in the ECO's full new route; 2 hours 49 minutes from the RTL to the final database, about 3 hours 20 minutes to the end of `make signoff` | run 14 |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
@@ -109,11 +109,12 @@ apply.
 
 ## Sign-off
 
+`make signoff` on a clean checkout (run 14) ran
 `signoff run signoff/dcu.toml` (functional power case) and
-`signoff run signoff/dcu.toml -D variant=shift` (shift power case) on run
-13's final database, in full, with six threads each, side by side, and an
-empty `signoff/pending`. Both configurations share every check but power and
-IR.
+`signoff run signoff/dcu.toml -D variant=shift` (shift power case) on its
+final database, in full, with eight threads each, one after the other, and
+an empty `signoff/pending`. Both configurations share every check but
+power and IR.
 
 | Check | Functional case | Shift case |
 |---|---|---|
@@ -130,28 +131,31 @@ IR.
 | frozen, antenna, rebuilt, levels, faults | N/A | N/A |
 | verdict | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed |
 
-Both configurations then ran again with `--record` (five threads, one
-after the other), which wrote run 13's figures to `runs/signoff.csv`
-(`SIGNOFF PASS`, 28 passed, the record check left out as it writes the
-record), and with `--release` (six threads each, side by side), which
-applies the release bars: `SIGNOFF PASS`, 29 passed in each. No release
-was tagged from run 13: the integration notes still describe release 1.0.
+Every figure equals run 13's. Run 13's `--record` runs wrote
+`runs/signoff.csv`, which run 14's record check compares against. Both
+configurations of run 14 also ran with `--release` (six threads each),
+which applies the release bars: `SIGNOFF PASS`, 29 passed in each. No
+release was tagged from run 14; release 1.0 stays the tagged one, and the
+integration notes now describe run 13's database, which run 14 reproduced.
 
 ## Open items and known weaknesses
 
-- Hold at FF in func and capture is met by 0.1 ps (sign-off, run 13). The
+- Hold at FF in func and capture is met by 0.1 ps (sign-off, runs 13 and
+  14). The
   ECO's threshold voltage pass after the new route read +0.7 ps at FF and
   found nothing to swap.
 - Four `u_cp` port registers sat one clock level deeper than their
   neighbours, behind a leaf that the tree step split for clock pin slew
   (57.2 ps from the mean at SS in run 12). The ECO now feeds that split
   buffer from one level higher; the tree step itself (`cts_post.tcl`) still
-  adds the level, so a new run from the tree needs the same ECO.
+  adds the level, so a new run from the tree needs the same ECO. Trial 15e
+  of the tree step clones such leaves at their own level instead (see
+  below).
 - The router's incremental mode did not finish on the routed database (it
   stopped on a pin without an access point, away from the edits, in runs 12
-  and 13), so the ECO clears every signal wire and routes in full again: 1
-  hour 14 minutes, which makes a pass from global route to sign-off about 3
-  hours 10 minutes.
+  and 13), so the ECO clears every signal wire and routes in full again (1
+  hour 3 minutes in run 14). `make signoff` from a clean checkout takes
+  about 3 hours 20 minutes at 12 threads.
 - The SRAM taps of bank 2's tag macros were 48.2 and 49.4 ps ahead of their
   bank registers' mean at FF in the clock report at global route, under the
   50 ps that the clock section asks for. On run 13's final database with its
@@ -160,26 +164,41 @@ was tagged from run 13: the integration notes still describe release 1.0.
 - The stagger at the flops is 266, 481 and 407 ps at TT, since group 0 runs
   through its root buffer and a deeper tree while groups 1 to 3 run through
   their muxes; the steps of the delay line itself are 478 to 497 ps.
-- The tree step's group balance does not hold to global route: the clock
-  report there (placement parasitics) read the group means 36.9 ps apart at
-  FF and 40.9 ps at SS against 10 and 20 ps, and the skew inside groups 0, 2
-  and 3 146, 158 and 133 ps at SS against 120 ps. On run 13's final database
-  (extracted) the means are 13.6 ps apart at FF and 26.3 ps at SS, the skew
-  inside the groups is 78.6, 39.1, 146.3 and 86.6 ps at SS, and the lockup
-  latch of chain 8 is 69.0 ps from the group 0 mean at SS (target 50; it
-  is 41.5 ps or less from the whole domain's mean, which sign-off holds to
-  50). Inside the tree step, slew and SS arrival readings did not match a
-  fresh session.
-- Utilization is 55.0% (run 13; 55.01% in run 12), inside the one point
-  bound by 0.01 point.
+- The clock section's targets are missed on the signed-off database (run
+  13's clock report on its extracted SPEF): the group means are 13.6 ps
+  apart at FF and 26.3 ps at SS against 10 and 20 ps, the skew inside the
+  groups is 78.6, 39.1, 146.3 and 86.6 ps at SS against 120 ps, and the
+  lockup latch of chain 8 is 69.0 ps from the group 0 mean at SS against
+  50 ps (it is 41.5 ps or less from the whole domain's mean, which sign-off
+  holds to 50). Run 15 found two causes in the tree step. It read clock
+  arrivals as pin properties, which take every tag at a pin; the `scan_en`,
+  `scan_in` and `test_mode` paths into the clock muxes carry later ones, so
+  its SS means were 300 to 400 ps late and the SS half of the group balance
+  was blind. And its slew step split far-spread leaves one level lower, up
+  to twice, which put group 2's latest registers about 100 ps after the
+  group mean. Trial 15e (arrivals read from the clock paths, leaves cloned
+  at their own level, a late subtree's delay buffer taken out) reached the
+  group mean targets at the tree step (5.3 and 9.1 ps apart) and cut group
+  2's skew to 106.9 ps and the hold buffers to 6.92%, but was only taken to
+  global route, where it misses hold at FF by 3.8 ps on one pin, group 0's
+  skew stays 129.6 ps, the taps stay up to 57.8 ps early at SS, and
+  utilization falls to 54.7%, below the bound (run record "Tree step
+  trials"). `main` keeps run 14's tree step; trial 15e's scripts are on the
+  branch `tree-step`.
+- Utilization is 55.0% (runs 13 and 14; 55.01% in run 12), inside the one
+  point bound by 0.01 point, so a tree or hold repair that needs fewer
+  buffers takes the block below the bound on the frozen outline.
 - `HOLD_SLACK_MARGIN` stays 20 ps. `make hold-margin` on runs 12 and 13
   gives 45 ps from the 1st percentile of the hold change between global
   route and the first routed database (run 11: 30 ps), most of it on scan
   enable pins with slack to spare; the hold buffers are already 7.35% of the
   cell area against 8%. It does not compare the ECO's new route.
-- The scan simulation leaves 9% of the captured bits unchecked: flops that
-  capture SRAM read data, which the kit model drives unknown after a clock
-  with the chip enable low.
+- The scan simulation leaves 2,304 of the 22,310 captured bits (10.3%)
+  unchecked in runs 12 to 14, since they are unknown in its reference
+  capture. In run 11 they were 1,920, all flops that capture SRAM read
+  data, which the kit model drives unknown after a clock with the chip
+  enable low; the simulation does not name the flops behind the later
+  count.
 - Mutant 104 of the draw (the zero test of the older-snoop count in
   `dcu_cp` stuck at 0) survives. `make cp-proof` proves with PDR that it
   changes no output of `dcu_cp` given the window's pop rule, which it also
@@ -193,12 +212,9 @@ was tagged from run 13: the integration notes still describe release 1.0.
   that the entries allow; the unit is built with 24.
 - The window match is placed in the west end of the band rather than its
   south side, since no region holds it there.
-- Sign-off was not run from a clean checkout with `make signoff`. Run 13
-  reused run 12's routed database, and run 12 run 11's synthesis netlist,
-  from the build folder (the RTL did not change); the ECO stage ran in a
-  variant folder and its result was copied in. The flow's default thread
-  count is the 12 that runs 11 to 13 used, since a run repeats exactly only
-  at one count; a rebuild at another count can differ.
+- The flow's default thread count is the 12 that runs 11 to 14 used, since
+  a run repeats exactly only at one count; a rebuild at another count can
+  differ.
 
 ## Tools
 
