@@ -11,8 +11,10 @@ command processor configures the heap windows and issues fences.
 
 Every port is synchronous to ``core_clk`` except the scan ports, which belong to
 ``scan_clk``. All transfers use valid/ready: a transfer happens in a cycle in
-which both are high at the rising edge. Cycle numbers below count rising edges
-of ``core_clk``, with the handshake cycle as cycle 0.
+which both are high at the rising edge. Once ``inv_valid`` or ``cp_rsp_valid``
+is high, it and its data stay unchanged until the transfer, unless
+``core_rst_n`` falls (see `Reset`_). Cycle numbers below count rising edges of
+``core_clk``, with the handshake cycle as cycle 0.
 
 Ports
 -----
@@ -35,7 +37,7 @@ Ports
      - in
      - 1
      - east
-     - Reset, active low, asynchronous assertion, released through a two-stage synchronizer.
+     - Reset, active low. Asserted asynchronously and released through the reset synchronizer, see `Reset`_.
    * - ``snp0_valid``, ``snp1_valid``
      - in
      - 1
@@ -45,7 +47,7 @@ Ports
      - out
      - 1
      - south
-     - The channel accepts a snoop in this cycle. Driven from a flop.
+     - The channel accepts a snoop in this cycle. Driven from a flop gated by the reset.
    * - ``snp0_addr``, ``snp1_addr``
      - in
      - 42
@@ -60,7 +62,7 @@ Ports
      - out
      - 1
      - north
-     - A tracker entry is free for a fill in this cycle. Driven from a flop.
+     - A tracker entry is free for a fill in this cycle. Driven from a flop gated by the reset.
    * - ``fill_addr``
      - in
      - 42
@@ -75,7 +77,7 @@ Ports
      - out
      - 1
      - north
-     - An invalidation is offered. Driven from a flop.
+     - An invalidation is offered. Driven from a flop gated by the reset.
    * - ``inv_ready``
      - in
      - 1
@@ -105,7 +107,7 @@ Ports
      - out
      - 1
      - west
-     - The unit takes a packet. Driven from a flop.
+     - The unit takes a packet. Driven from a flop gated by the reset.
    * - ``cp_req_op``
      - in
      - 3
@@ -120,7 +122,7 @@ Ports
      - out
      - 1
      - west
-     - A response is offered. Driven from a flop.
+     - A response is offered. Driven from a flop gated by the reset.
    * - ``cp_rsp_ready``
      - in
      - 1
@@ -145,7 +147,7 @@ Ports
      - in
      - 1
      - east
-     - Selects ``scan_clk`` for every flop and gives the tester the reset. Held low in functional operation.
+     - Selects ``scan_clk`` for every flop and bypasses the reset synchronizer, see `Test`_. Held low in functional operation.
    * - ``scan_in``
      - in
      - 16
@@ -157,6 +159,9 @@ Ports
      - east
      - Scan chain outputs. Tied low in the RTL and driven by the chains in the netlist.
 
+The gate of the six handshake outputs is the port copy of the reset described
+under `Reset`_. ``inv_addr``, ``inv_mask`` and ``cp_rsp_data`` are driven
+straight from flops, apart from ``cp_rsp_data[55:42]``, which is tied low.
 Timing budgets at the ports are in the specification.
 
 Addresses
@@ -206,11 +211,13 @@ set, the unit sends one invalidation of the line with the sharer set as
 rises in cycle 8. A snoop of a line that is not in the directory,
 or whose sharer set is empty, produces nothing.
 
-Both channels may be accepted in one cycle. The unit sustains one snoop lookup
-per cycle in total and sends one invalidation per cycle while ``inv_ready`` is
-high. Snoops that reach one bank together are looked up one per cycle in
-order, so without other contention the k-th of them (counting from 0) raises
-``inv_valid`` in cycle 8 + k.
+Both channels may be accepted in one cycle. For snoops spread over the four
+banks, as consecutive lines are, the unit sustains one snoop lookup per cycle
+in total and sends one invalidation per cycle while ``inv_ready`` is high. A
+single bank sustains one snoop hit every second cycle, because each hit reads
+and then writes its sharer row in a single-port macro. Up to four snoops of different sets that reach an idle
+bank together are looked up one per cycle in order, so without other
+contention the k-th of them (k = 0 to 3) raises ``inv_valid`` in cycle 8 + k.
 
 Fills
 ~~~~~
@@ -225,9 +232,16 @@ that way (the victim) is sent as a back-invalidation to its sharers. Without
 contention the back-invalidation raises ``inv_valid`` in cycle 7 after the
 fill's handshake.
 
-With ``TRACKER_ENTRIES`` entries the unit sustains ``TRACKER_ENTRIES / 64``
-fills per cycle. An entry accepted in cycle a can take a new fill from cycle
-a+64 at the earliest. ``fill_ready`` is high whenever an entry is free, the
+The fill's poison invalidation can be taken as early as cycle 64 (see
+`Poison`_), so the cluster must install the data by cycle 63 after the fill's
+handshake. An invalidation of L that the cluster takes from cycle 64 on then
+drops the copy.
+
+An entry accepted in cycle a can take a new fill from cycle a+64 at the
+earliest, so the tracker bounds the fill rate at ``TRACKER_ENTRIES / 64`` per
+cycle. Beside a stream of snoop hits the unit can take fewer fills than that.
+The rates measured beside the heap-rewrite burst are in the specification
+(Verification). ``fill_ready`` is high whenever an entry is free, the
 four-deep queue of fills waiting for their lookup has room, and the unit is not
 in reset, in its reset sweep, or holding intake for a fence. Fills to a set
 that is busy in its bank can fill that queue, so ``fill_ready`` may fall with
@@ -247,14 +261,17 @@ a copy already installed. A fill is poisoned by:
   This includes a snoop accepted in the same cycle as the fill, and a snoop
   accepted earlier that was still waiting in its input buffer or match
   register;
-* every back-invalidation of its line that wins the output while the entry is
-  busy.
+* every back-invalidation of its line that wins the output in a cycle after
+  the fill's handshake cycle, while the entry is busy.
 
 A snoop that leaves its match register before or in the fill's handshake
-cycle does not poison the fill. Its lookup runs before the fill's instead, because a bank starts a fill's
-lookup only after every snoop of the same set that was in its queue when the
-fill reached the bank. The fill's sharer bit is then never cleared by an older
-write.
+cycle does not poison the fill. Its lookup runs before the fill's instead,
+because a bank starts a fill's lookup only after every snoop of the same set
+that was in its queue when the fill reached the bank. The fill's sharer bit is
+then never cleared by an older write. A back-invalidation that wins the output
+before or in the fill's handshake cycle does not poison the fill either. The
+lookup that evicted the line ran before the fill's, so the fill's own lookup
+records the cluster again.
 
 When a poisoned entry's 64 cycles are over, the unit sends an invalidation of
 L to cluster c alone (``inv_mask`` with one bit set) and frees the entry when
@@ -268,7 +285,8 @@ output. Each cluster has an outstanding count of 8 bits. It rises when an
 invalidation whose mask includes the cluster enters the output register, that
 is when ``inv_valid`` rises with it or when it replaces a taken one, and falls
 by one for each cycle in which the cluster's ``inv_ack`` is high, so a line held
-high for two cycles acknowledges two invalidations. An invalidation whose mask
+high for two cycles acknowledges two invalidations. A cluster may acknowledge
+from the cycle in which it takes the invalidation. An invalidation whose mask
 includes a cluster with 255 outstanding waits until that count falls, and
 later invalidations wait behind it. An ``inv_ack`` pulse of a cluster with
 none outstanding is ignored and sets the sticky error bit ``STATUS[0]``.
@@ -380,13 +398,28 @@ clusters' descriptor caches and their invalidation logic. A reset of the unit
 alone is not supported, because the directory would forget lines that the
 clusters still hold.
 
-While ``core_rst_n`` is low and for two cycles after it rises, every ready and
-valid output is low. The unit then clears the sharer sets of all four banks,
-one set per cycle, which takes 256 cycles. No port is ready during that sweep:
-``snp0_ready``, ``snp1_ready``, ``fill_ready`` and ``cp_req_ready`` rise together
-in the cycle after it ends, and a transfer in that first cycle is accepted.
-``inv_ack`` pulses during reset and during the sweep are dropped without
-setting the error bit.
+The reset synchronizer has three stages, which ``core_rst_n`` clears
+asynchronously. The first two give the internal reset, which the other flops
+take as a synchronous reset at a rising edge of ``core_clk``. The third gives
+a port copy of the reset, which releases one edge after the internal reset.
+Each of the six handshake outputs (``snp0_ready``, ``snp1_ready``,
+``fill_ready``, ``cp_req_ready``, ``inv_valid`` and ``cp_rsp_valid``) is a flop
+ANDed with the port copy, and the unit's own handshake logic reads the gated
+value, the same as the port. These six outputs are therefore low from the
+moment ``core_rst_n`` is low, after the propagation delay from the pin and
+without a clock edge, at power-up as well. No transfer completes at an edge
+while ``core_rst_n`` is low.
+
+Counting the rising edges of ``core_clk`` from the first one after
+``core_rst_n`` rises, the internal reset is released at edge 2. Each bank then
+writes zero into its 256 sharer rows, one per edge, at edges 3 to 258, and the
+ready flops are loaded at edge 259. ``snp0_ready``, ``snp1_ready``,
+``fill_ready`` and ``cp_req_ready`` are therefore first high together at
+edge 260, whatever the phase of the release, and a transfer at that edge is
+accepted. When the release falls inside the recovery window of the
+synchronizer's first stage, this can be edge 261. ``inv_ack`` pulses while
+``core_rst_n`` is low and up to edge 259 are dropped without setting the error
+bit.
 
 Meeting cases
 -------------
@@ -408,7 +441,7 @@ Meeting cases
    * - Two fills of one line by one cluster
      - Both take tracker entries. The second lookup finds the cluster already a sharer.
    * - Fill that evicts a line with a fill of it in flight
-     - The back-invalidation poisons the fill in flight when it wins the output, so that cluster also gets a poison invalidation after its fill window.
+     - The back-invalidation poisons the fill in flight when it wins the output after that fill's handshake cycle, so that cluster also gets a poison invalidation after its fill window.
    * - Fill that evicts a line whose sharers are all dropped later by a snoop
      - The snoop finds the line gone and sends nothing. The back-invalidation covers those clusters.
    * - Fence with snoops, fills or poisoned fills in flight
@@ -476,13 +509,13 @@ line are accepted within 16 cycles of each other.
 Test
 ----
 
-Test mode (``test_mode`` high) selects ``scan_clk`` for every flop and hands
-``core_rst_n`` straight to the flops' reset. The flops are divided into four
-stagger groups. In shift (``test_mode`` and ``scan_en`` high) group g is clocked
-from ``scan_clk`` delayed by g times 0.5 ns at the typical corner (up to about
-2.3 ns for group 3 at the slow corner), which spreads the shift current. In
-capture every group is clocked by ``scan_clk`` without delay. The SRAMs are
-disabled whenever ``test_mode`` and ``scan_en`` are both high.
+Test mode (``test_mode`` high) selects ``scan_clk`` for every flop. The flops
+are divided into four stagger groups. In shift (``test_mode`` and ``scan_en``
+high) group g is clocked from ``scan_clk`` delayed by g times 0.5 ns at the
+typical corner (up to about 2.3 ns for group 3 at the slow corner), which
+spreads the shift current. In capture every group is clocked by ``scan_clk``
+without delay. The SRAMs are disabled whenever ``test_mode`` and ``scan_en``
+are both high.
 
 The tester must follow this protocol:
 
@@ -507,6 +540,15 @@ mux switches. The late limit comes from the constraints, which let
 ``scan_en`` arrive 1.0 ns after a ``scan_clk`` edge and so give it 4.0 ns to
 reach every SE pin and group mux before the next edge. The two dead periods
 leave a window of 3.0 ns for each change.
+
+In test mode ``core_rst_n`` drives the internal reset and the port copy
+directly, without the synchronizer stages. Every flop other than the
+synchronizer's resets only at a clock edge, and the protocol applies a reset
+only while ``scan_clk`` is held low, so a reset in test mode acts only on the
+reset synchronizer. While ``core_rst_n`` is low it also holds the six
+handshake outputs low. After test mode, ``core_rst_n`` is asserted and
+released with ``core_clk`` running before any transfer, and the unit then
+sweeps as after power-up.
 
 There are 16 chains, four in each group. The chain and group definition is
 written by the flow with the netlist.

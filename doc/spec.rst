@@ -24,8 +24,8 @@ Parameters
      - Value
      - Note
    * - ``TRACKER_ENTRIES``
-     - 32
-     - In ``dcu_pkg``. Any value from 24 to 48 is supported; the fill rate is ``TRACKER_ENTRIES / 64`` per cycle.
+     - 24
+     - In ``dcu_pkg``. Any value from 24 to 48 is supported. The tracker bounds the fill rate at ``TRACKER_ENTRIES / 64`` per cycle, and the rates reached beside snoop traffic are under Verification.
    * - Line address
      - 42 bits
      - tag ``[41:10]``, set ``[9:2]``, bank ``[1:0]^[3:2]^[5:4]^[7:6]``
@@ -203,18 +203,19 @@ Tracker and fills
 
 The tracker is a circular buffer. A fill handshake writes the tail entry
 directly, so the entry is the fill port's input register and a fill never
-waits where a snoop cannot see it. ``fill_ready`` is a flop, high only when an
-entry is free, the fill-lookup queue has room and intake is open. Each entry
-records its address, its cluster and a 7-bit time stamp from a free-running
-counter. The accepted fill is also queued (four deep) for its bank's lookup,
+waits where a snoop cannot see it. ``fill_ready`` is a flop, gated by the port
+copy of the reset, and is high only when an entry is free, the fill-lookup
+queue has room and intake is open. Each entry records its address, its
+cluster and a 7-bit time stamp from a free-running counter. The accepted fill is also queued (four deep) for its bank's lookup,
 and the bank reports the entry's index when the new rows are in the
 write-back buffers.
 
 The head entry retires when it is at least 64 cycles old and its lookup is
 done. A poisoned head retires when the output stage takes its poison
 invalidation. Since every entry lives 64 cycles, entries retire in the order
-they were taken, and 32 entries give 0.5 fills per cycle. Retiring only after
-the lookup keeps every fill visible to snoops until the directory records it.
+they were taken, and 24 entries give at most 0.375 fills per cycle. Retiring
+only after the lookup keeps every fill visible to snoops until the directory
+records it.
 
 A snoop that leaves its match register in the cycle in which a fill's entry
 retires does not poison it. The fill's lookup is done by then, so the snoop's
@@ -283,11 +284,17 @@ after the packet.
 Reset and clock domains
 -----------------------
 
-``core_rst_n`` is synchronized by two flops with asynchronous reset on group 0's
-clock. Every other flop has a synchronous reset, because the ASAP7 scan flops
-have no asynchronous one. In test mode the pin drives the reset directly. The
-only other clock, ``scan_clk``, clocks the flops in test mode alone, so there is
-no functional crossing between the two clocks.
+The reset synchronizer (``dcu_sync``) is three flops with asynchronous reset
+on group 0's clock. The second stage gives the internal reset, and every other
+flop with a reset takes it synchronously, because the ASAP7 scan flops have no
+asynchronous reset. The third stage gives the port copy of the reset, which is
+ANDed into the six handshake outputs so that they fall as soon as
+``core_rst_n`` falls (interface specification, Reset). It is a stage of its
+own so that it does not hang on the buffer tree of the register resets, and
+it releases one edge after the internal reset, while every ready flop is still
+low. In test mode the pin drives the internal reset and the port copy
+directly. The only other clock, ``scan_clk``, clocks the flops in test mode
+alone, so there is no functional crossing between the two clocks.
 
 Clocking and test
 -----------------
@@ -345,7 +352,13 @@ other.
 In shift, the D-pin checks of the scan flops are cut by a false path, because
 ``scan_en`` holds every flop on SI and the SDFH view keeps a D check without a
 condition that would otherwise ask for up to 2.3 ns of hold delay between
-groups. The SI, SE, clock-gate and SRAM checks stay timed. In capture the
+groups. The SI, SE, clock-gate and SRAM checks stay timed, except the hold of
+SE (see Timing exceptions). The shift constraints hold ``scan_en`` through what
+it drives, the stagger select at 1 and the SRAM chip enables at 0, and not at
+its port. Held at its port, SE would be 1 at every clock gate, OpenSTA would
+take the condition of the ``ICG`` view's falling-edge arc as true and drop the
+unconditional arc, and no register behind a gate would see a rising shift
+clock. In capture the
 stagger select is held low by case analysis on its net while ``scan_en`` stays
 live, so the scan-enable paths are timed.
 
@@ -415,9 +428,10 @@ so the targets hold at both SS and FF.
 Timing exceptions
 -----------------
 
-Each exception stands in the constraints with its reason. The three false
-paths of shift, inside ``scan_clk`` and its three group clocks, are proved from the cells' functions under
-the mode's case analysis (``test_mode`` and ``scan_en`` both 1):
+Each exception stands in the constraints with its reason. The false paths of
+shift, inside ``scan_clk`` and its three group clocks, are proved from the
+cells' functions with ``test_mode`` and ``scan_en`` both 1, as the test
+protocol holds them through the shift, or checked by the scan simulation:
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +445,15 @@ the mode's case analysis (``test_mode`` and ``scan_en`` both 1):
      - An ``ICG`` passes the clock when ENA or SE is 1. SE is ``scan_en``, so every gate passes the clock whatever ENA is, and ENA is not sampled.
    * - To the SRAM inputs other than ``clk`` and ``ce_in``
      - ``dcu_sram`` drives ``ce_in`` with ``ce & ~(test_mode & scan_en)``, which is 0, and the macro neither reads nor writes with ``ce_in`` low, so its address, write enable and data are not sampled. The bank queues that drive the addresses run on the band's groups, apart from the macros.
+   * - Hold from ``scan_en``
+     - ``scan_en`` changes only while ``scan_clk`` is held low, 2.5 ns or more after its last fall, which is later than the last edge of every delayed group (2.3 ns at SS). Against the port's 0 ns minimum the check would ask for up to 2.3 ns. The scan simulation switches ``scan_en`` at both ends of its window with the SS and FF stagger and passes. The setup of SE stays timed.
 
 In capture the stagger select (the output of ``u_clock.u_shift_and``) is held at
 0 by case analysis while ``scan_en`` stays live, which is what the test
 protocol guarantees at every ``scan_clk`` edge. In functional mode
 ``core_rst_n`` is bounded to one period and has no removal check, because it
-only reaches the two flops of the reset synchronizer. The flow's own
+reaches only the reset pins of the three synchronizer flops, and through the
+third of them the gates of the six handshake outputs. The flow's own
 constraints time ``scan_en``, ``test_mode`` and ``scan_in`` on ``scan_clk`` only,
 since they are held still while ``core_clk`` runs.
 
@@ -475,9 +492,11 @@ Timing budgets
    * - Placed slack before the clock tree
      - within 5% of the period (-50 ps)
 
-Every functional port is registered at the boundary. The one path from a port
-into more than a flop's D pin is ``inv_ready`` into the output register's load
-enable and the output buffer's pop, which the 550 ps left of the cycle covers.
+Every functional port is registered at the boundary. The six handshake
+outputs pass one AND gate with the port copy of the reset after their flop.
+The one path from a port into more than a flop's D pin is ``inv_ready`` into
+the output register's load enable and the output buffer's pop, which the
+550 ps left of the cycle covers.
 
 The SRAM clock pins are driven from an early tap of their group's tree, at
 least 50 ps ahead of the bank registers at FF (about 75 ps at SS). The macros'
@@ -491,11 +510,15 @@ Hold margin and ECO
 -------------------
 
 Hold repair after the tree works with global route estimates of the wires,
-so it keeps a margin for the change to the routed, extracted database. In
-run 11 that change was -2.1 ps on average over 26,619 endpoints at FF and
--26.0 ps at the 1st percentile, mostly on SE pins and the lockup latches, so
-the margin is 30 ps, rounded up to 5 ps (``make hold-margin``). Run 11
-itself ran with 20 ps.
+so it keeps a margin for the change to the routed, extracted database. The
+margin (``HOLD_SLACK_MARGIN``) is 20 ps. ``make hold-margin`` measures that
+change at FF and proposes more: 30 ps in run 11 (-26.0 ps at the 1st
+percentile of 26,619 endpoints) and 45 ps in runs 12 and 13 (-41.4 ps at the
+1st percentile of 27,129 endpoints, against the routed database before the
+ECO). The margin is held at 20 ps because most of that change falls on scan
+enable pins with slack to spare, and the hold buffers already take 7.35% of
+the cell area (run 14) against the 8% limit. The few endpoints that 20 ps
+leaves short after routing are mended by the ECO below.
 
 Setup, hold and port skew left after detailed routing are mended by a
 scripted ECO stage on the routed database (``make eco``, which ``make final``
@@ -643,12 +666,42 @@ logic. The shift power and IR case is the shift run's 300-pulse power window,
 after an 800-pulse flush of alternating bits, so on the netlist every flop
 toggles on each pulse. It is the second power configuration of sign-off.
 
-The unit sustains ``TRACKER_ENTRIES / 64`` fills per cycle at 24 and 32
-entries. At 48 entries the workload measured 0.576 fills per cycle against
-the 0.75 that the entries allow, so a build with more than 32 entries does not
-reach the scaled fill rate; the unit is built with 24. The protocol and the bank pipeline are also
-model-checked in Murphi, described in the model notes (Clarkston-DCU protocol
-models).
+The tracker bounds the fill rate at ``TRACKER_ENTRIES / 64`` per cycle. The
+workload run offers fills beside one snoop hit per cycle, spread over both
+channels and the four banks, and counts them over its 1,000-cycle window. It
+requires 0.97 of the bound. The figures below come from
+``tb/run.sh "+test=workload"`` on the RTL with ``TRACKER_ENTRIES`` set in
+``dcu_pkg`` as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACKER_ENTRIES``
+     - Bound (per 100 cycles)
+     - ``fill_rate_pct``
+     - ``snoop_rate_pct``
+     - ``inv_rate_pct``
+     - Run
+   * - 24
+     - 37.5
+     - 37.1
+     - 99.6
+     - 100.0
+     - pass
+   * - 48
+     - 75.0
+     - 56.9
+     - 99.5
+     - 100.0
+     - fails its fill rate check
+
+At 48 entries the fill rate beside this snoop traffic stays well short of
+the bound, and sizes between 24 and 48 have not been run. The bench has no
+run with fills alone or with snoops on one channel, so the fill rate under
+that traffic has not been measured. It cannot exceed ``TRACKER_ENTRIES / 64``.
+
+The protocol and the bank pipeline are also model-checked in Murphi,
+described in the model notes (Clarkston-DCU protocol models).
 
 ``make fence-bad`` runs the two random seeds (``tb/run.sh``, Verilator
 outside sign-off) on a copy of the RTL whose fence takes its owed counts

@@ -52,6 +52,7 @@ module dcu
   // Clocks and reset
   logic [STAGGER_GROUPS-1:0] group_clk;
   logic rst_n;
+  logic port_rst_n;
 
   dcu_clock u_clock (
     .core_clk (core_clk),
@@ -65,7 +66,8 @@ module dcu
     .clk      (group_clk[0]),
     .test_mode(test_mode),
     .async_n  (core_rst_n),
-    .sync_n   (rst_n)
+    .sync_n   (rst_n),
+    .port_n   (port_rst_n)
   );
 
   // Stagger group of each register bank
@@ -112,6 +114,7 @@ module dcu
   dcu_snoop_in u_snoop_in0 (
     .clk        (clk_front),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .intake_open(intake_open),
     .snp_valid  (snp0_valid),
@@ -126,6 +129,7 @@ module dcu
   dcu_snoop_in u_snoop_in1 (
     .clk        (clk_front),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .intake_open(intake_open),
     .snp_valid  (snp1_valid),
@@ -195,6 +199,7 @@ module dcu
     .clk               (clk_track),
     .entry_clk         (entry_clk),
     .rst_n             (rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .intake_open       (intake_open),
     .fill_valid        (fill_valid),
@@ -271,6 +276,7 @@ module dcu
   dcu_inv_out u_inv_out (
     .clk                 (clk_north),
     .rst_n               (rst_n),
+    .port_rst_n          (port_rst_n),
     .scan_en             (scan_en),
     .result_valid        (result_valid),
     .result_addr         (result_addr),
@@ -342,6 +348,7 @@ module dcu
   dcu_cp u_cp (
     .clk              (clk_front),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .intake_open      (&sweep_done),
     .cp_req_valid     (cp_req_valid),

@@ -8,6 +8,7 @@ module dcu_cp
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic            port_rst_n,
   input  logic                 scan_en,
   input  logic                 intake_open,
 
@@ -46,6 +47,15 @@ module dcu_cp
   logic request;
   logic response;
 
+  logic cp_req_ready_q;
+  logic cp_rsp_valid_q;
+
+  // The port copy of the reset closes the ready and the response valid as
+  // soon as core_rst_n falls, and the handshake logic here reads the same
+  // gated values as the port.
+  assign cp_req_ready = cp_req_ready_q & port_rst_n;
+  assign cp_rsp_valid = cp_rsp_valid_q & port_rst_n;
+
   assign request = cp_req_valid & cp_req_ready;
 
   // Packet register
@@ -77,11 +87,11 @@ module dcu_cp
     if (!rst_n) begin
       active <= 1'b0;
       fresh <= 1'b0;
-      cp_req_ready <= 1'b0;
+      cp_req_ready_q <= 1'b0;
     end else begin
       active <= request | (active & ~response);
       fresh <= request;
-      cp_req_ready <= intake_open & ~(request | active | (cp_rsp_valid & ~cp_rsp_ready));
+      cp_req_ready_q <= intake_open & ~(request | active | (cp_rsp_valid & ~cp_rsp_ready));
     end
   end
 
@@ -173,9 +183,9 @@ module dcu_cp
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cp_rsp_valid <= 1'b0;
+      cp_rsp_valid_q <= 1'b0;
     end else begin
-      cp_rsp_valid <= response | (cp_rsp_valid & ~cp_rsp_ready);
+      cp_rsp_valid_q <= response | (cp_rsp_valid & ~cp_rsp_ready);
     end
   end
 

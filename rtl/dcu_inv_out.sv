@@ -10,6 +10,7 @@ module dcu_inv_out
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                     port_rst_n,
   input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              result_valid,
@@ -176,6 +177,13 @@ module dcu_inv_out
 
   assign source = buffer_empty ? winner : head;
   assign source_ready = buffer_empty ? (fire & ~winner_blocked) : ~head_blocked;
+
+  logic inv_valid_q;
+
+  // The port copy of the reset closes the valid as soon as core_rst_n falls,
+  // and the handshake logic here reads the same gated value as the port.
+  assign inv_valid = inv_valid_q & port_rst_n;
+
   assign load = source_ready & (~inv_valid | inv_ready);
   assign pop = load & ~buffer_empty;
   assign push = fire & ~(load & buffer_empty);
@@ -197,9 +205,9 @@ module dcu_inv_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inv_valid <= 1'b0;
+      inv_valid_q <= 1'b0;
     end else begin
-      inv_valid <= load | (inv_valid & ~inv_ready);
+      inv_valid_q <= load | (inv_valid & ~inv_ready);
     end
   end
 

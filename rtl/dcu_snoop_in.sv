@@ -1,12 +1,14 @@
 // Snoop port input FIFO, two entries, with the head always in one register.
 // The port writes the head directly when it is empty or being popped, and the
-// second entry otherwise. snp_ready comes from a flop and is set only when the
-// FIFO will hold at most one entry, so a handshake always finds a free slot.
+// second entry otherwise. snp_ready comes from a flop, gated by the reset, and
+// is set only when the FIFO will hold at most one entry, so a handshake always
+// finds a free slot.
 module dcu_snoop_in
   import dcu_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic            port_rst_n,
   input  logic                 scan_en,
   input  logic                 intake_open,
 
@@ -24,6 +26,11 @@ module dcu_snoop_in
   line_addr_t second_addr;
   logic accept;
 
+  logic snp_ready_q;
+
+  // The port copy of the reset closes the ready as soon as core_rst_n falls,
+  // and the handshake logic here reads the same gated value as the port.
+  assign snp_ready = snp_ready_q & port_rst_n;
   assign accept = snp_valid & snp_ready;
   assign count = {second_valid, head_valid & ~second_valid};
 
@@ -36,11 +43,11 @@ module dcu_snoop_in
     if (!rst_n) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      snp_ready <= 1'b0;
+      snp_ready_q <= 1'b0;
     end else begin
       head_valid <= second_valid | (head_valid & ~head_pop) | accept;
       second_valid <= second_valid_next;
-      snp_ready <= intake_open & ~second_valid_next;
+      snp_ready_q <= intake_open & ~second_valid_next;
     end
   end
 

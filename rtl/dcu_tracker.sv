@@ -11,6 +11,7 @@ module dcu_tracker
   input  logic                          clk,
   input  logic [TRACKER_ENTRIES-1:0]    entry_clk,
   input  logic                          rst_n,
+  input  logic                     port_rst_n,
   input  logic                          scan_en,
   input  logic                          intake_open,
 
@@ -55,6 +56,11 @@ module dcu_tracker
   logic alloc;
   logic retire;
 
+  logic fill_ready_q;
+
+  // The port copy of the reset closes the ready as soon as core_rst_n falls,
+  // and the handshake logic here reads the same gated value as the port.
+  assign fill_ready = fill_ready_q & port_rst_n;
   assign alloc = fill_valid & fill_ready;
 
   // Cycle counter
@@ -328,9 +334,9 @@ module dcu_tracker
   // Fill ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_ready <= 1'b0;
+      fill_ready_q <= 1'b0;
     end else begin
-      fill_ready <= intake_open & ~full_next & ~body_full_next;
+      fill_ready_q <= intake_open & ~full_next & ~body_full_next;
     end
   end
 

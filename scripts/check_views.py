@@ -27,10 +27,10 @@ MESH_LAYERS = ("M8", "M9")
 # that times the ports, the ports that the mode holds, and the case analysis
 # that its SDC must carry
 MODE_CLOCK = {"func": "core_clk", "shift": "scan_clk", "capture": "scan_clk"}
-HELD = {"func": {"test_mode", "scan_en"}, "shift": {"test_mode", "scan_en"}, "capture": {"test_mode"}}
+HELD = {"func": {"test_mode", "scan_en"}, "shift": {"test_mode"}, "capture": {"test_mode"}}
 CASES = {
     "func": {"test_mode": "0", "scan_en": "0"},
-    "shift": {"test_mode": "1", "scan_en": "1"},
+    "shift": {"test_mode": "1", "u_clock.u_shift_and/Y": "1"},
     "capture": {"test_mode": "1", "u_clock.u_shift_and/Y": "0"},
 }
 SCAN_IN = {f"scan_in[{bit}]" for bit in range(16)}

@@ -8,134 +8,125 @@ to_ns = "burst_to_ns"
 macro_mw.fakeram_256x128 = 4.0
 
 # Bump feed points on the M9 straps, printed by flow/power_sources.py from the
-# floorplan database
+# floorplan database: one array of 50 um pitch, VDD and VSS alternating
 sources.VDD = [
-  ["M9", 45.860, 44.000],
-  ["M9", 45.860, 50.000],
-  ["M9", 45.860, 56.000],
-  ["M9", 95.860, 44.000],
-  ["M9", 95.860, 50.000],
-  ["M9", 95.860, 56.000],
-  ["M9", 145.860, 44.000],
-  ["M9", 145.860, 50.000],
-  ["M9", 145.860, 56.000],
-  ["M9", 45.860, 94.000],
-  ["M9", 45.860, 100.000],
-  ["M9", 45.860, 106.000],
-  ["M9", 95.860, 94.000],
-  ["M9", 95.860, 100.000],
-  ["M9", 95.860, 106.000],
-  ["M9", 145.860, 94.000],
-  ["M9", 145.860, 100.000],
-  ["M9", 145.860, 106.000],
-  ["M9", 45.860, 144.000],
-  ["M9", 45.860, 150.000],
-  ["M9", 45.860, 156.000],
-  ["M9", 95.860, 144.000],
-  ["M9", 95.860, 150.000],
-  ["M9", 95.860, 156.000],
-  ["M9", 145.860, 144.000],
-  ["M9", 145.860, 150.000],
-  ["M9", 145.860, 156.000],
-  ["M9", 45.860, 194.000],
-  ["M9", 45.860, 200.000],
-  ["M9", 45.860, 206.000],
-  ["M9", 95.860, 194.000],
-  ["M9", 95.860, 200.000],
-  ["M9", 95.860, 206.000],
-  ["M9", 145.860, 194.000],
-  ["M9", 145.860, 200.000],
-  ["M9", 145.860, 206.000],
+  ["M9", 24.160, 10.640],
+  ["M9", 24.160, 16.640],
+  ["M9", 24.160, 22.640],
+  ["M9", 30.160, 10.640],
+  ["M9", 30.160, 16.640],
+  ["M9", 30.160, 22.640],
+  ["M9", 120.160, 10.640],
+  ["M9", 120.160, 16.640],
+  ["M9", 120.160, 22.640],
+  ["M9", 126.160, 10.640],
+  ["M9", 126.160, 16.640],
+  ["M9", 126.160, 22.640],
+  ["M9", 132.160, 10.640],
+  ["M9", 132.160, 16.640],
+  ["M9", 132.160, 22.640],
+  ["M9", 72.160, 60.640],
+  ["M9", 72.160, 66.640],
+  ["M9", 72.160, 72.640],
+  ["M9", 78.160, 60.640],
+  ["M9", 78.160, 66.640],
+  ["M9", 78.160, 72.640],
+  ["M9", 84.160, 60.640],
+  ["M9", 84.160, 66.640],
+  ["M9", 84.160, 72.640],
+  ["M9", 24.160, 110.640],
+  ["M9", 24.160, 116.640],
+  ["M9", 24.160, 122.640],
+  ["M9", 30.160, 110.640],
+  ["M9", 30.160, 116.640],
+  ["M9", 30.160, 122.640],
+  ["M9", 120.160, 110.640],
+  ["M9", 120.160, 116.640],
+  ["M9", 120.160, 122.640],
+  ["M9", 126.160, 110.640],
+  ["M9", 126.160, 116.640],
+  ["M9", 126.160, 122.640],
+  ["M9", 132.160, 110.640],
+  ["M9", 132.160, 116.640],
+  ["M9", 132.160, 122.640],
+  ["M9", 72.160, 160.640],
+  ["M9", 72.160, 166.640],
+  ["M9", 72.160, 172.640],
+  ["M9", 78.160, 160.640],
+  ["M9", 78.160, 166.640],
+  ["M9", 78.160, 172.640],
+  ["M9", 84.160, 160.640],
+  ["M9", 84.160, 166.640],
+  ["M9", 84.160, 172.640],
+  ["M9", 24.160, 210.640],
+  ["M9", 24.160, 216.640],
+  ["M9", 24.160, 222.640],
+  ["M9", 30.160, 210.640],
+  ["M9", 30.160, 216.640],
+  ["M9", 30.160, 222.640],
+  ["M9", 120.160, 210.640],
+  ["M9", 120.160, 216.640],
+  ["M9", 120.160, 222.640],
+  ["M9", 126.160, 210.640],
+  ["M9", 126.160, 216.640],
+  ["M9", 126.160, 222.640],
+  ["M9", 132.160, 210.640],
+  ["M9", 132.160, 216.640],
+  ["M9", 132.160, 222.640],
 ]
 sources.VSS = [
-  ["M9", 17.660, 19.000],
-  ["M9", 17.660, 25.000],
-  ["M9", 17.660, 31.000],
-  ["M9", 30.160, 19.000],
-  ["M9", 30.160, 25.000],
-  ["M9", 30.160, 31.000],
-  ["M9", 67.660, 19.000],
-  ["M9", 67.660, 25.000],
-  ["M9", 67.660, 31.000],
-  ["M9", 80.160, 19.000],
-  ["M9", 80.160, 25.000],
-  ["M9", 80.160, 31.000],
-  ["M9", 117.660, 19.000],
-  ["M9", 117.660, 25.000],
-  ["M9", 117.660, 31.000],
-  ["M9", 130.160, 19.000],
-  ["M9", 130.160, 25.000],
-  ["M9", 130.160, 31.000],
-  ["M9", 17.660, 69.000],
-  ["M9", 17.660, 75.000],
-  ["M9", 17.660, 81.000],
-  ["M9", 30.160, 69.000],
-  ["M9", 30.160, 75.000],
-  ["M9", 30.160, 81.000],
-  ["M9", 67.660, 69.000],
-  ["M9", 67.660, 75.000],
-  ["M9", 67.660, 81.000],
-  ["M9", 80.160, 69.000],
-  ["M9", 80.160, 75.000],
-  ["M9", 80.160, 81.000],
-  ["M9", 117.660, 69.000],
-  ["M9", 117.660, 75.000],
-  ["M9", 117.660, 81.000],
-  ["M9", 130.160, 69.000],
-  ["M9", 130.160, 75.000],
-  ["M9", 130.160, 81.000],
-  ["M9", 17.660, 119.000],
-  ["M9", 17.660, 125.000],
-  ["M9", 17.660, 131.000],
-  ["M9", 30.160, 119.000],
-  ["M9", 30.160, 125.000],
-  ["M9", 30.160, 131.000],
-  ["M9", 67.660, 119.000],
-  ["M9", 67.660, 125.000],
-  ["M9", 67.660, 131.000],
-  ["M9", 80.160, 119.000],
-  ["M9", 80.160, 125.000],
-  ["M9", 80.160, 131.000],
-  ["M9", 117.660, 119.000],
-  ["M9", 117.660, 125.000],
-  ["M9", 117.660, 131.000],
-  ["M9", 130.160, 119.000],
-  ["M9", 130.160, 125.000],
-  ["M9", 130.160, 131.000],
-  ["M9", 17.660, 169.000],
-  ["M9", 17.660, 175.000],
-  ["M9", 17.660, 181.000],
-  ["M9", 30.160, 169.000],
-  ["M9", 30.160, 175.000],
-  ["M9", 30.160, 181.000],
-  ["M9", 67.660, 169.000],
-  ["M9", 67.660, 175.000],
-  ["M9", 67.660, 181.000],
-  ["M9", 80.160, 169.000],
-  ["M9", 80.160, 175.000],
-  ["M9", 80.160, 181.000],
-  ["M9", 117.660, 169.000],
-  ["M9", 117.660, 175.000],
-  ["M9", 117.660, 181.000],
-  ["M9", 130.160, 169.000],
-  ["M9", 130.160, 175.000],
-  ["M9", 130.160, 181.000],
-  ["M9", 17.660, 219.000],
-  ["M9", 17.660, 225.000],
-  ["M9", 17.660, 231.000],
-  ["M9", 30.160, 219.000],
-  ["M9", 30.160, 225.000],
-  ["M9", 30.160, 231.000],
-  ["M9", 67.660, 219.000],
-  ["M9", 67.660, 225.000],
-  ["M9", 67.660, 231.000],
-  ["M9", 80.160, 219.000],
-  ["M9", 80.160, 225.000],
-  ["M9", 80.160, 231.000],
-  ["M9", 117.660, 219.000],
-  ["M9", 117.660, 225.000],
-  ["M9", 117.660, 231.000],
-  ["M9", 130.160, 219.000],
-  ["M9", 130.160, 225.000],
-  ["M9", 130.160, 231.000],
+  ["M9", 75.160, 10.640],
+  ["M9", 75.160, 16.640],
+  ["M9", 75.160, 22.640],
+  ["M9", 81.160, 10.640],
+  ["M9", 81.160, 16.640],
+  ["M9", 81.160, 22.640],
+  ["M9", 21.160, 60.640],
+  ["M9", 21.160, 66.640],
+  ["M9", 21.160, 72.640],
+  ["M9", 27.160, 60.640],
+  ["M9", 27.160, 66.640],
+  ["M9", 27.160, 72.640],
+  ["M9", 33.160, 60.640],
+  ["M9", 33.160, 66.640],
+  ["M9", 33.160, 72.640],
+  ["M9", 123.160, 60.640],
+  ["M9", 123.160, 66.640],
+  ["M9", 123.160, 72.640],
+  ["M9", 129.160, 60.640],
+  ["M9", 129.160, 66.640],
+  ["M9", 129.160, 72.640],
+  ["M9", 135.160, 60.640],
+  ["M9", 135.160, 66.640],
+  ["M9", 135.160, 72.640],
+  ["M9", 75.160, 110.640],
+  ["M9", 75.160, 116.640],
+  ["M9", 75.160, 122.640],
+  ["M9", 81.160, 110.640],
+  ["M9", 81.160, 116.640],
+  ["M9", 81.160, 122.640],
+  ["M9", 21.160, 160.640],
+  ["M9", 21.160, 166.640],
+  ["M9", 21.160, 172.640],
+  ["M9", 27.160, 160.640],
+  ["M9", 27.160, 166.640],
+  ["M9", 27.160, 172.640],
+  ["M9", 33.160, 160.640],
+  ["M9", 33.160, 166.640],
+  ["M9", 33.160, 172.640],
+  ["M9", 123.160, 160.640],
+  ["M9", 123.160, 166.640],
+  ["M9", 123.160, 172.640],
+  ["M9", 129.160, 160.640],
+  ["M9", 129.160, 166.640],
+  ["M9", 129.160, 172.640],
+  ["M9", 135.160, 160.640],
+  ["M9", 135.160, 166.640],
+  ["M9", 135.160, 172.640],
+  ["M9", 75.160, 210.640],
+  ["M9", 75.160, 216.640],
+  ["M9", 75.160, 222.640],
+  ["M9", 81.160, 210.640],
+  ["M9", 81.160, 216.640],
+  ["M9", 81.160, 222.640],
 ]

@@ -1883,6 +1883,135 @@ module dcu_tb;
     write_register(REG_STATUS, 42'd1);
     read_register(REG_STATUS);
     closing_checks();
+
+    reset_before_edge();
+    reset_before_edge_idle();
+  endtask
+
+  function automatic string open_handshakes();
+    string names = "";
+    if (snp0_ready !== 1'b0)
+      names = {names, " snp0_ready"};
+    if (snp1_ready !== 1'b0)
+      names = {names, " snp1_ready"};
+    if (fill_ready !== 1'b0)
+      names = {names, " fill_ready"};
+    if (cp_req_ready !== 1'b0)
+      names = {names, " cp_req_ready"};
+    if (inv_valid !== 1'b0)
+      names = {names, " inv_valid"};
+    if (cp_rsp_valid !== 1'b0)
+      names = {names, " cp_rsp_valid"};
+    return names;
+  endfunction
+
+  // core_rst_n falls after the falling edge at which the bench samples and
+  // drives, 0.3 of a period before the next rising edge. The bench's own
+  // check starts a cycle later, so the outputs are read here, once just
+  // after the fall and once at the rising edge itself, where the flops
+  // still hold their values from before the reset.
+  task automatic reset_before_edge();
+    line_t held = BASE + 42'h5000;
+    string names;
+
+    set_window(0, '0, '1);
+    offer_fill(held, 4'd11);
+    wait_quiet();
+
+    // Stalled invalidation and command response
+    inv_ready_pct = 0;
+    rsp_ready_pct = 0;
+    offer_snoop(0, held);
+    offer_command(OP_READ, {REG_INFO, 56'd0});
+    for (int i = 0; i < 40 && !(inv_valid_now && cp_rsp_valid_now) && errors == 0; i++)
+      cycle();
+
+    // Next packet waits behind the response
+    offer_command(OP_READ, {REG_WIN_ENABLE, 56'd0});
+    run_cycles(3);
+
+    // Snoops and a fill of new lines for the next edge
+    snp0_valid = 1'b1;
+    snp0_addr = BASE + 42'h5101;
+    snp1_valid = 1'b1;
+    snp1_addr = BASE + 42'h5102;
+    fill_valid = 1'b1;
+    fill_addr = BASE + 42'h5103;
+    fill_cluster = 4'd12;
+    if (!(snp0_ready && snp1_ready && fill_ready && inv_valid && cp_rsp_valid && cp_req_valid) ||
+        inv_ready !== 1'b0 || cp_rsp_ready !== 1'b0)
+      bench_error("reset before an edge: intake not open or outputs not stalled ahead of the reset");
+
+    #(period_ns * 0.2);
+    core_rst_n = 1'b0;
+
+    #(period_ns * 0.1);
+    names = open_handshakes();
+    if (names != "")
+      fail($sformatf("ready or valid output high %0.2f ns after core_rst_n fell:%s", period_ns * 0.1, names));
+
+    @(posedge core_clk);
+    names = open_handshakes();
+    if (names != "")
+      fail($sformatf("ready or valid output high at the rising edge %0.2f ns after core_rst_n fell:%s", period_ns * 0.3, names));
+    $display("reset: core_rst_n fell %0.2f ns before a rising edge with every input offering and inv_valid, cp_rsp_valid stalled",
+             period_ns * 0.3);
+    if (errors > 0)
+      return;
+
+    inv_ready_pct = 100;
+    rsp_ready_pct = 100;
+    reset_unit(4, 1'b1, 1'b0, 1'b1);
+    wait_quiet();
+    closing_checks();
+  endtask
+
+  // Same reset on an idle unit. With a response waiting cp_req_ready is low
+  // before the reset, so here no response is pending and cp_req_ready is up
+  // when a command is offered together with the snoops and the fill.
+  task automatic reset_before_edge_idle();
+    string names;
+
+    if (errors > 0)
+      return;
+    run_cycles(4);
+
+    // Command, snoops and a fill of new lines for the next edge
+    cp_req_valid = 1'b1;
+    cp_req_op = OP_READ;
+    cp_req_data = {REG_INFO, 56'd0};
+    snp0_valid = 1'b1;
+    snp0_addr = BASE + 42'h5201;
+    snp1_valid = 1'b1;
+    snp1_addr = BASE + 42'h5202;
+    fill_valid = 1'b1;
+    fill_addr = BASE + 42'h5203;
+    fill_cluster = 4'd13;
+    if (!(cp_req_ready && snp0_ready && snp1_ready && fill_ready) || inv_valid !== 1'b0 || cp_rsp_valid !== 1'b0)
+      bench_error("reset before an edge on an idle unit: intake not open or a valid high ahead of the reset");
+
+    #(period_ns * 0.2);
+    core_rst_n = 1'b0;
+
+    #(period_ns * 0.1);
+    names = open_handshakes();
+    if (names != "")
+      fail($sformatf("ready or valid output high %0.2f ns after core_rst_n fell on an idle unit:%s", period_ns * 0.1,
+                     names));
+
+    @(posedge core_clk);
+    names = open_handshakes();
+    if (names != "")
+      fail($sformatf("ready or valid output high at the rising edge %0.2f ns after core_rst_n fell on an idle unit:%s",
+                     period_ns * 0.3, names));
+    $display("reset: core_rst_n fell %0.2f ns before a rising edge on an idle unit with a command and every input offering",
+             period_ns * 0.3);
+    if (errors > 0)
+      return;
+
+    reset_unit(4, 1'b1, 1'b0, 1'b1);
+    wait_quiet();
+    closing_checks();
   endtask
 
   // Hot sets under output stalls. In each round one bank, or all four, gets

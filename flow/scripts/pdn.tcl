@@ -23,8 +23,11 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {12.5} -offset {3.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {12.5} -offset {3.0}
+# The bumps of each rail stand 70.7 um apart on the block's array, and M8 and
+# M9 have the sheet resistance of M7 in sign-off, so the mesh is nearly solid
+# (60% of each layer) and every 16 um pad covers two or three straps of its net.
+add_pdn_stripe -grid {core} -layer {M8} -width {1.8} -spacing {1.2} -pitch {6.0} -offset {1.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.8} -spacing {1.2} -pitch {6.0} -offset {1.0}
 
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

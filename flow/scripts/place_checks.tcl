@@ -110,66 +110,12 @@ foreach line [split $output "\n"] {
     lappend failures "$mode: [string trim $line]"
   }
 }
-# In shift, OpenSTA passes no clock edge through an ICG whose SE is held at
-# 1, so the registers behind clock gates show as unconstrained, and so do
-# the endpoints that only they launch. Sign-off times them. We count those
-# endpoints apart and fail on any other.
-proc gated_register {inst} {
-  set clock [$inst findITerm CLK]
-  while {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![string match BUF* $master]} {
-      return 0
-    }
-    set clock [[$driver getInst] findITerm A]
-  }
-  return 0
-}
-
-proc left_to_signoff {endpoint} {
-  set pin [get_pins -quiet $endpoint]
-  if {[llength $pin] && [gated_register [sta::sta_to_db_inst [$pin instance]]]} {
-    return 1
-  }
-  if {![llength $pin]} {
-    set pin [get_ports $endpoint]
-  }
-  set starts [get_fanin -to $pin -startpoints_only -only_cells -flat]
-  if {![llength $starts]} {
-    return 0
-  }
-  foreach start $starts {
-    set inst [sta::sta_to_db_inst $start]
-    if {$inst eq "NULL" || ![gated_register $inst]} {
-      return 0
-    }
-  }
-  return 1
-}
 
 # Flags: no input delay, no output delay, multiple clocks, no clock,
 # unconstrained endpoints, loops, generated clocks
 foreach item [sta::check_timing_cmd 1 1 0 1 1 0 0] {
-  set objects [lrange $item 1 end]
-  if {$mode eq "shift" && [string match "*unconstrained endpoint*" [lindex $item 0]]} {
-    set other [lmap object $objects {expr {[left_to_signoff $object] ? [continue] : $object}}]
-    puts "$mode: [expr {[llength $objects] - [llength $other]}] endpoints launched or captured\
-      only behind clock gates with SE held at 1 are left to sign-off"
-    if {![llength $other]} {
-      continue
-    }
-    set item [list "There are [llength $other] unconstrained endpoints not behind a clock gate."]
-    set objects $other
-  }
   lappend failures "$mode: [lindex $item 0]"
-  foreach object [lrange $objects 0 9] {
+  foreach object [lrange [lrange $item 1 end] 0 9] {
     puts "  $object"
   }
 }

@@ -96,27 +96,12 @@ proc unclocked {} {
   return $count
 }
 
-# Shift clock through the clock gates
-# With scan_en held at 1 on its port, OpenSTA finds the condition of the ICG
-# view's CLK to GCLK arc that passes only the falling edge true, and drops the
-# unconditional arc beside it, so no gated register sees a rising shift clock.
-# The shift model then holds scan_en through what it drives instead: the
-# stagger select and the SRAM chip enables at their shift values, and no path
-# from the port.
+# Rising clock at every register
+# The shift mode holds scan_en through the stagger select and the SRAM chip
+# enables, so that the clock gates pass the rising shift clock in OpenSTA.
 set registers [llength [all_registers -clock_pins]]
 set missing [unclocked]
 puts "Corner $corner, mode $mode: $missing of $registers register clock pins without a rising clock"
-set held_at_port 1
-if {$mode eq "shift" && $missing > 0} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins u_clock*u_shift_and/Y]
-  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] \
-                         -filter "lib_pin_name == ce_in"]
-  set_false_path -from [get_ports scan_en]
-  set held_at_port 0
-  set missing [unclocked]
-  puts "Corner $corner, mode $mode: $missing of $registers without a rising clock once scan_en is held inside"
-}
 if {$missing > 0} {
   error "$missing register clock pins see no rising clock in $mode"
 }
@@ -238,10 +223,6 @@ puts $handle "   Parasitics $parasitics. No OCV derate; the top applies its own.
 puts $handle "   The SRAM macros have a typical view only. SRAM pins on port paths: $sram_paths."
 if {$unmodelled > 0} {
   puts $handle "   $unmodelled outputs are launched only by the delayed stagger-group clocks and have no arc."
-}
-if {!$held_at_port} {
-  puts $handle "   scan_en is held at 1 through the stagger select and the SRAM chip enables, not on its port,"
-  puts $handle "   so that the clock gates pass the rising shift clock in OpenSTA."
 }
 if {$estimates} {
   puts $handle "   The figures of this model are estimates."

@@ -29,7 +29,7 @@ set_false_path -from [get_ports {scan_en test_mode scan_in[*]}] -to [get_clocks 
 # removal check. On scan_clk it is an ordinary input, as in capture.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks core_clk]
-# On core_clk the pin reaches only the RESETN pins of the two synchronizer
+# On core_clk the pin reaches only the RESETN pins of the three synchronizer
 # stages in functional use. Its other paths run through the test-mode bypass
 # in dcu_sync, which passes the pin only while test_mode is 1, and test_mode 1
 # also makes the test clock mux pass scan_clk instead of core_clk, so those

@@ -6,8 +6,13 @@ source $sdc_dir/dcu_common.sdc
 # Mode
 # Test mode: the test clock mux passes scan_clk
 set_case_analysis 1 [get_ports test_mode]
-# Shift: scan_en is high, which also sends groups 1 to 3 through the delay lines
-set_case_analysis 1 [get_ports scan_en]
+# Shift: scan_en is high, which sends groups 1 to 3 through the delay lines
+# and disables the SRAMs. It is held at what it drives, not at its port. With
+# SE held at 1, OpenSTA finds true the condition of the ICG view's CLK to GCLK
+# arc that passes only the falling edge, and drops the unconditional arc, so
+# no register behind a clock gate would see a rising shift clock.
+set_case_analysis 1 [get_pins u_clock*u_shift_and/Y]
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "lib_pin_name == ce_in"]
 
 # Stagger group clocks
 # Groups 1 to 3 take scan_clk through their delay lines in shift. Each gets a
@@ -22,11 +27,19 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk_g*]
 
 source $sdc_dir/dcu_test_ports.sdc
 
+# scan_en
+# scan_en changes only while scan_clk is held low, at least 2.5 ns after its
+# last fall, which is after the last edge of every delayed group (scan
+# simulation, both ends of the window). Its setup to the SE pins of flops and
+# clock gates is timed here. Its hold is cut, since against the port's 0 ns
+# minimum it would ask for up to 2.3 ns at the delayed groups.
+set_false_path -hold -from [get_ports scan_en]
+
 # Scan flop data pins
 # With scan_en high every scan flop loads SI, so we cut the D pins. The SDFH
 # view checks D with no condition and would otherwise ask for up to 2.3 ns of
-# hold between stagger groups. SI pins stay timed, and the SE pins are timed
-# in capture.
+# hold between stagger groups. SI pins stay timed, and so does the setup of
+# SE.
 set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -to $scan_data
 
@@ -34,13 +47,13 @@ set_false_path -to $scan_data
 # scan_en drives the SE pin of every clock gate, and a gate with SE high
 # passes the clock whatever ENA is, so ENA is not sampled in shift. Enables
 # that come from another stagger group would otherwise ask for up to 2.3 ns
-# of hold at SS. SE itself is constant here and timed in capture.
+# of hold at SS.
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
 set_false_path -to $gate_enables
 
 # SRAM inputs other than the chip enable
-# dcu_sram forces ce_in low while test_mode and scan_en are high, so the
-# macros ignore their address, write enable and data in shift. The bank
-# queues that drive them sit in the band's groups, apart from the macros.
+# ce_in is held low above, so the macros ignore their address, write enable
+# and data in shift. The bank queues that drive them sit in the band's
+# groups, apart from the macros.
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "direction == input && lib_pin_name != clk && lib_pin_name != ce_in"]
 set_false_path -to $sram_inputs

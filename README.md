@@ -100,8 +100,12 @@ runs.
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
-size, 24. At 48 entries the workload reached 0.576 fills per cycle against
-0.75, so sizes above 32 do not meet the scaled fill rate (see the
+size, 24. The tracker bounds the fill rate at `TRACKER_ENTRIES / 64` per
+cycle. Beside one snoop hit per cycle over both channels, the workload run
+(`tb/run.sh "+test=workload"` with `TRACKER_ENTRIES` set in `rtl/dcu_pkg.sv`)
+prints `fill_rate_pct` 37.1 at 24 entries against a bound of 37.5, and 56.9
+at 48 entries against 75.0, where it fails its check of 0.97 of the bound.
+The rate with fills alone has no bench run and was not measured (see the
 specification, Verification).
 
 The design is flat, so sign-off's flat timing across a hierarchy does not
@@ -208,8 +212,9 @@ integration notes now describe run 13's database, which run 14 reproduced.
 - The random runs check invalidation masks against bounds, since the exact
   masks do not follow from the port events (interface specification,
   Checking at the ports).
-- At 48 tracker entries the unit reaches 0.576 fills per cycle, not the 0.75
-  that the entries allow; the unit is built with 24.
+- At 48 tracker entries the workload run takes 0.569 fills per cycle beside
+  one snoop hit per cycle over both channels, against the 0.75 that the
+  entries allow, and fails its fill rate check. The unit is built with 24.
 - The window match is placed in the west end of the band rather than its
   south side, since no region holds it there.
 - The flow's default thread count is the 12 that runs 11 to 14 used, since
