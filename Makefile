@@ -22,7 +22,7 @@ bench:
 model:
 	bash model/murphi/run.sh
 
-# Proof that mutant 104 (the zero test of dcu_cp's older-snoop count stuck
+# Proof that mutant 105 (the zero test of dcu_cp's older-snoop count stuck
 # at 0) changes no output, and the same proof failing on a real change,
 # without its rule on pops and on a window that breaks that rule
 cp-proof:

@@ -88,7 +88,8 @@ meaning of every port are in the interface specification (Ports).
      - y = 88.2 to 118.1 um
 
 The supplies have no pins below M8. The abstract gives each supply net its
-straps on both mesh layers as pins, 1.6 um wide:
+straps on both mesh layers as pins, 1.8 um wide with 1.2 um between the two
+nets, so that each layer is 60% metal:
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +98,11 @@ straps on both mesh layers as pins, 1.6 um wide:
      - M9 straps (north to south)
      - M8 straps (east to west)
    * - ``VDD``
-     - 12, centred at x = 8.36 um plus multiples of 12.5 um, from y = 2.15 to 231.13 um
-     - 18, centred at y = 8.36 um plus multiples of 12.5 um, from x = 4.98 to 146.66 um
+     - 25, centred at x = 6.16 um plus multiples of 6 um, from y = 2.15 to 231.13 um
+     - 38, centred at y = 6.16 um plus multiples of 6 um, from x = 4.98 to 151.06 um
    * - ``VSS``
-     - 12, centred at x = 5.16 um plus multiples of 12.5 um, from y = 2.15 to 231.13 um
-     - 19, centred at y = 5.16 um plus multiples of 12.5 um, from x = 3.89 to 144.83 um
+     - 25, centred at x = 3.16 um plus multiples of 6 um, from y = 2.15 to 231.13 um
+     - 38, centred at y = 3.16 um plus multiples of 6 um, from x = 2.26 to 148.06 um
 
 The abstract obstructs M1 to M7 over the whole block. M8 and M9 carry nothing
 but the supply mesh, so the abstract leaves them open between the straps and
@@ -198,12 +199,15 @@ Reset
 -----
 
 ``core_rst_n`` may be asserted asynchronously, and the block releases it
-through its own two-flop synchronizer. It must be asserted together with the
-reset of the 16 clusters' descriptor caches and their invalidation logic,
-because a reset of the unit alone loses the directory while the caches keep
-their lines (interface specification, Reset). After the release the unit
-clears its sharer sets in 256 cycles, and its ready outputs stay low until
-then. In test mode the pin drives the flops' reset directly.
+through its own synchronizer. The ready outputs and the ``inv_valid`` and
+``cp_rsp_valid`` outputs fall as soon as the pin falls, without a clock edge,
+so no transfer completes at an edge while it is low. It must be asserted
+together with the reset of the 16 clusters' descriptor caches and their
+invalidation logic, because a reset of the unit alone loses the directory
+while the caches keep their lines (interface specification, Reset). After the
+release the unit clears its sharer sets in 256 cycles, and its ready outputs
+stay low until then. In test mode the pin drives the synchronizer's outputs
+directly.
 
 Test
 ----
@@ -285,9 +289,12 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS, both brought up to the M9
-straps. The top feeds them from bumps on a 50 um pitch, with VSS offset by half
-a pitch in both directions. The IR drop is computed for bump centres at these
-positions, measured from the block's lower-left corner:
+straps. The top feeds them from one bump array of 50 um pitch in which VDD
+and VSS alternate along both rows and columns, so that any two bumps stand at
+least 50 um apart and the bumps of one rail 70.7 um apart on the diagonals.
+The IR drop is computed with the array centred on the die, a VDD bump at each
+corner site and every 16 um pad inside the die. Measured from the block's
+lower-left corner, the bump centres are:
 
 .. list-table::
    :header-rows: 1
@@ -297,19 +304,21 @@ positions, measured from the block's lower-left corner:
      - Bumps
      - Feed points
    * - VDD
-     - x = 50, 100, 150 um, y = 50, 100, 150, 200 um
-     - 12
-     - 36, three on the one strap under each pad
+     - (27.22, 16.64), (127.22, 16.64), (77.22, 66.64), (27.22, 116.64), (127.22, 116.64), (77.22, 166.64), (27.22, 216.64), (127.22, 216.64) um
+     - 8
+     - 63, three on each of the two or three straps under each pad
    * - VSS
-     - x = 25, 75, 125 um, y = 25, 75, 125, 175, 225 um
-     - 15
-     - 90, three on each of the two straps under each pad
+     - (77.22, 16.64), (27.22, 66.64), (127.22, 66.64), (77.22, 116.64), (27.22, 166.64), (127.22, 166.64), (77.22, 216.64) um
+     - 7
+     - 54, three on each of the two or three straps under each pad
 
 A pad is 16 um wide, and each bump feeds the straps of its net under the pad at
 three points 6 um apart. ``flow/power_sources.py`` prints these points for
-sign-off. The top must place the block on its bump grid in this phase, or give
-the actual bump positions so the drop can be computed again. The VDD bumps
-at x = 150 um overhang the east edge by 3.6 um.
+sign-off (``--sites`` prints the centres). The top must place the block so
+that its array has a VDD site at (27.22, 16.64) um from the block's lower-left
+corner, that is with the block's corner at 22.78 um and 33.36 um past a VDD
+site in x and y, or give the actual bump positions so that the drop can be
+computed again.
 
 The IR limit of the block is its own static drop per rail, 3% of the supply
 at 1.25 times the functional peak, given in the specification (Power grid and
@@ -418,12 +427,13 @@ what they rest on. Three points need care:
   launch in that mode (60 in run 13, from ``scan_clk_g1`` and
   ``scan_clk_g3``), since a model arc starts at a clock
   pin. Those outputs carry no test data in shift.
-* In shift the models hold ``scan_en`` through what it drives, the stagger
-  select and the SRAM chip enables, instead of on its port. With the port
-  held at 1, OpenSTA takes the clock gates' conditional arc, which passes only
-  the falling clock edge, and 10,583 of 11,181 registers see no rising shift
-  clock (run 13, at every corner). The mode's own constraints still hold the
-  port, so timing read from ``sdc/dcu_shift.sdc`` has the same gap.
+* In shift the constraints hold ``scan_en`` through what it drives, the
+  stagger select at 1 and the SRAM chip enables at 0, and not on its port.
+  With the port held at 1, OpenSTA would take the clock gates' conditional
+  arc, which passes only the falling clock edge, and the registers behind
+  clock gates would see no rising shift clock. ``scan_en`` is bounded by a
+  4.0 ns maximum delay to every SE pin, and its hold is cut (specification,
+  Timing exceptions).
 * The capture models' ``scan_en`` arcs end at the SRAM chip enables among
   other pins (12 SRAM pins on port paths), so they rest on the SRAM view.
 

@@ -192,7 +192,7 @@ behind one held fill.
 Proof of the surviving mutant
 -----------------------------
 
-Sign-off's mutant run leaves one survivor, mutant 104: the zero test of the
+Sign-off's mutant run leaves one survivor, mutant 105: the zero test of the
 older-snoop count in ``dcu_cp`` (``older_last[ch] == 2'd0``) stuck at 0. The
 count then wraps from 0 to 3 when its channel is popped in a cycle in which
 the count is already zero. The count is read only while a window write is

@@ -353,7 +353,8 @@ In shift, the D-pin checks of the scan flops are cut by a false path, because
 ``scan_en`` holds every flop on SI and the SDFH view keeps a D check without a
 condition that would otherwise ask for up to 2.3 ns of hold delay between
 groups. The SI, SE, clock-gate and SRAM checks stay timed, except the hold of
-SE (see Timing exceptions). The shift constraints hold ``scan_en`` through what
+SE, and the setup of SE is a maximum delay from the port (see Timing
+exceptions). The shift constraints hold ``scan_en`` through what
 it drives, the stagger select at 1 and the SRAM chip enables at 0, and not at
 its port. Held at its port, SE would be 1 at every clock gate, OpenSTA would
 take the condition of the ``ICG`` view's falling-edge arc as true and drop the
@@ -446,7 +447,7 @@ protocol holds them through the shift, or checked by the scan simulation:
    * - To the SRAM inputs other than ``clk`` and ``ce_in``
      - ``dcu_sram`` drives ``ce_in`` with ``ce & ~(test_mode & scan_en)``, which is 0, and the macro neither reads nor writes with ``ce_in`` low, so its address, write enable and data are not sampled. The bank queues that drive the addresses run on the band's groups, apart from the macros.
    * - Hold from ``scan_en``
-     - ``scan_en`` changes only while ``scan_clk`` is held low, 2.5 ns or more after its last fall, which is later than the last edge of every delayed group (2.3 ns at SS). Against the port's 0 ns minimum the check would ask for up to 2.3 ns. The scan simulation switches ``scan_en`` at both ends of its window with the SS and FF stagger and passes. The setup of SE stays timed.
+     - ``scan_en`` changes only while ``scan_clk`` is held low, 3.0 ns or more after its last fall, which is later than the last edge of every delayed group (2.4 ns after the undelayed fall at SS). Against the port's 0 ns minimum the check would ask for up to 2.3 ns. The scan simulation switches ``scan_en`` at both ends of its window with the SS and FF stagger and passes. Its setup stays timed as a maximum delay of 4.0 ns from the port to every SE pin, the time that the window leaves before the next rising edge.
 
 In capture the stagger select (the output of ``u_clock.u_shift_and``) is held at
 0 by case analysis while ``scan_en`` stays live, which is what the test
@@ -707,7 +708,7 @@ described in the model notes (Clarkston-DCU protocol models).
 outside sign-off) on a copy of the RTL whose fence takes its owed counts
 without waiting for the poison invalidations of phase C, and requires the
 owed-invalidation checks to fail. Sign-off's mutant run leaves one survivor,
-mutant 104: the zero test of the older-snoop count in ``dcu_cp`` stuck at 0.
+mutant 105: the zero test of the older-snoop count in ``dcu_cp`` stuck at 0.
 It changes the count only when a channel is popped in the cycle after its
 count reached zero. During a window write the command channel blocks that
 channel in that cycle, and the window never pops a blocked channel (Snoop

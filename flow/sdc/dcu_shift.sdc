@@ -28,11 +28,14 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk_g*]
 source $sdc_dir/dcu_test_ports.sdc
 
 # scan_en
-# scan_en changes only while scan_clk is held low, at least 2.5 ns after its
-# last fall, which is after the last edge of every delayed group (scan
-# simulation, both ends of the window). Its setup to the SE pins of flops and
-# clock gates is timed here. Its hold is cut, since against the port's 0 ns
-# minimum it would ask for up to 2.3 ns at the delayed groups.
+# scan_en changes only while scan_clk is held low, at least 3.0 ns after its
+# last fall and at least 4.0 ns before the next rise, which is after the last
+# edge of every delayed group (2.4 ns after the undelayed fall at SS; scan
+# simulation, both ends of the window). So it is bounded like an asynchronous
+# input: it must reach every SE pin of the flops and clock gates within those
+# 4.0 ns, and its hold is cut, since against the port's 0 ns minimum it would
+# ask for up to 2.3 ns at the delayed groups.
+set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Scan flop data pins

@@ -6,6 +6,7 @@ module cp_older_pair
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 intake_open,
   input  logic                 cp_req_valid,
   input  logic [2:0]           cp_req_op,

@@ -2,6 +2,7 @@
 module cp_older_proof (
   input        clk,
   input        rst_n,
+  input        port_rst_n,
   input        intake_open,
   input        cp_req_valid,
   input  [2:0] cp_req_op,
@@ -21,6 +22,7 @@ module cp_older_proof (
   cp_older_pair u_pair (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
     .intake_open     (intake_open),
     .cp_req_valid    (cp_req_valid),
     .cp_req_op       (cp_req_op),

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proof that mutant 104 of the sign-off draw changes no output of dcu_cp
+# Proof that mutant 105 of the sign-off draw changes no output of dcu_cp
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -18,7 +18,7 @@ for tool in sby yosys yosys-abc timeout; do
 done
 
 # Changed copies
-# stuck0 is mutant 104 (the zero test of older_last stuck at 0), stuck1 a
+# stuck0 is mutant 105 (the zero test of older_last stuck at 0), stuck1 a
 # change that must show. PROOF_POPS=free drops the pop rule, and
 # PROOF_WINDOW=unblocked proves the rule on a window that ignores the block.
 case "$change" in

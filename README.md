@@ -203,7 +203,7 @@ integration notes now describe run 13's database, which run 14 reproduced.
   data, which the kit model drives unknown after a clock with the chip
   enable low; the simulation does not name the flops behind the later
   count.
-- Mutant 104 of the draw (the zero test of the older-snoop count in
+- Mutant 105 of the draw (the zero test of the older-snoop count in
   `dcu_cp` stuck at 0) survives. `make cp-proof` proves with PDR that it
   changes no output of `dcu_cp` given the window's pop rule, which it also
   proves; `make cp-proof-bad` shows the proof failing on real changes.
@@ -264,7 +264,7 @@ own checks failing on a broken input.
 | `make cts`, `make grt`, `make route`, `make final` | later flow stages, to the routed database and GDS |
 | `make eco` | the ECO stage on the routed database: threshold voltage swaps with extracted parasitics, then the buffer ECO with a new detailed route and a second swap pass when it changes anything (`ECO_ROUTE=0` leaves it out); `make final` runs it |
 | `make hold-margin` | change of every endpoint's slack from global route to the routed, extracted database, and the hold margin it gives (`make hold-margin-bad`) |
-| `make cp-proof` | the PDR proof that surviving mutant 104 changes no output of `dcu_cp` (`make cp-proof-bad` on real changes) |
+| `make cp-proof` | the PDR proof that surviving mutant 105 changes no output of `dcu_cp` (`make cp-proof-bad` on real changes) |
 | `make fence-bad` | the bench on RTL whose fence completes early, which must fail |
 | `make chain-doc` | copies the chain and group table of the views to `doc/scan_chains.rst` |
 | `make ir-report` | power and IR of both power cases from sign-off's folders, with the shift toggles counted along the chains (`make ir-report-bad`) |
