@@ -8,43 +8,39 @@ south edge, the cluster side to the north edge and the command processor to
 the west edge, brings the clocks, reset and test pins to the east edge, and
 feeds the block from bumps over its M9 straps.
 
-These notes describe run 13's final database, which is the frozen RTL and
-outline routed again after an ECO, with parasitics extracted by OpenRCX.
-Every figure here is run 13's unless it names another run. The block holds
-62,159 logic cells of 9,494.3 um2, which fill 55.0% of the core less the
-macros and 77.1% with them. That is 1.0 point below the floorplan's 56%
-target, inside the one-point bound of our floorplan check. Run 14 rebuilt
-the block from a clean checkout with ``make signoff`` and reproduced this
-database exactly (DEF, netlist and constraints byte for byte, SPEF and GDS
-but for their time stamps), with the same sign-off figures.
+These notes describe run 16's final database, built by ``make signoff`` from
+a clean checkout, with parasitics extracted by OpenRCX. The block holds
+61,770 cells of 9,447.6 um2 after the tree, the hold buffers and the ECO,
+which fill 54.7% of the core less the macros (taps counted) and 76.9% with
+them. Figures that name run 13 come from the database of the previous RTL and
+grid and were not measured again on run 16.
 
-The block is signed off. Sign-off ran on run 13's final database in both
-power configurations (functional and shift) with an empty pending list. Both
-end ``SIGNOFF PASS``, and both pass again with sign-off's release bars
-applied. The main checks stand as follows.
+The block is not signed off. Sign-off ran on run 16's final database in both
+power configurations (functional and shift) and ends ``SIGNOFF FAIL`` in both,
+with the same misses. The main checks stand as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Check
-     - Run 13, both power configurations
+     - Run 16, both power configurations
    * - Setup
-     - Met in every mode and corner, worst +10.3 ps (func at SS)
+     - Missed in func at SS by 30.3 ps, on two paths from ``fill_valid`` to
+       the tracker's poison flops (``u_tracker.poison[1]`` the worst). Met in
+       shift and capture (+1.2 ns) and in func at TT (+97.8 ps) and FF.
    * - Hold
-     - Met in every mode and corner, worst +0.1 ps at FF in func and
-       capture, from ``scan_in[15]`` to ``scan_lockup_15/D``. In shift the
-       same path is the worst, +5.1 ps at FF.
+     - Missed at FF by 2.2 ps in func and 1.7 ps in capture, on one path from
+       ``scan_in[3]`` to the SI pin of ``g_bank[3].u_bank.g_queue[0].above[7]``.
+       Shift is met, +7.8 ps at FF.
    * - Port skew
-     - Met in every mode. In func 41.5 ps at SS (29.6 ps at TT, 31.6 ps
-       at FF) against 50 ps over the 1,870 port registers, with the retiming
-       flop ``scan_retime_10`` the worst at SS
+     - Missed in func at SS by 0.3 ps: ``scan_lockup_5`` is 50.3 ps from the
+       mean of the 1,873 port registers against 50 ps. Met at TT (36.7 ps) and
+       FF (30.2 ps) and in shift.
    * - Clock slew
-     - Met at every clock pin, worst 47.7 ps at TT against 60 ps
+     - Met at every clock pin, worst 44.8 ps at TT against 60 ps
    * - Data slew
-     - Met, worst 305 ps at SS and 310.4 ps at FF against the 320 ps limit
-   * - Port buffers
-     - Every port reaches logic through a buffer
+     - Missed at FF on 8 pins, worst 330 ps against the 320 ps limit
    * - DRC, LVS, routing, IR
      - Pass, with 0 router violations
 
@@ -54,7 +50,8 @@ Pins
 Signal pins sit on the die edge, on M5 at the north and south edges and on M4
 at the east and west edges. Pins are placed once, at the pin placement step
 of placement, and do not move afterwards. The table gives run 13's pins, read
-from its abstract, and they are where run 11 had them. The port list and the
+from its abstract, and they are where run 11 had them; run 16's were not read
+again. The port list and the
 meaning of every port are in the interface specification (Ports).
 
 .. list-table::
@@ -142,8 +139,8 @@ The block keeps the rest of the cycle.
 The clock edge in these budgets is the mean arrival of the clock at the
 block's registers at each corner, not the edge at the clock pin. The top must
 therefore balance its own registers against that mean, which is the block's
-insertion delay. For ``core_clk`` it is 427 ps at SS, 321 ps at TT and
-261 ps at FF in run 13, as sign-off's clock check measures it: the mean over
+insertion delay. For ``core_clk`` it is 427 ps at SS, 318 ps at TT and
+257 ps at FF in run 16, as sign-off's clock check measures it: the mean over
 the register clock pins with the extracted parasitics, each pin taken midway
 between its early and late arrival. The constraints that come with
 the views name, for each port budget, the register whose clock arrival is
@@ -324,7 +321,7 @@ The IR limit of the block is its own static drop per rail, 3% of the supply
 at 1.25 times the functional peak, given in the specification (Power grid and
 IR drop). Sign-off checks the equivalent 2.4% at the peak, at TT (0.70 V),
 with ideal supplies at the feed points. Sign-off ran both power cases on run
-13's final database:
+16's final database:
 
 .. list-table::
    :header-rows: 1
@@ -336,47 +333,41 @@ with ideal supplies at the feed points. Sign-off ran both power cases on run
      - VSS rise
    * - Functional
      - ``test=workload`` from 3,460 to 4,460 ns, the 1,000-cycle window of the heap-rewrite burst with 99.6 snoop lookups and 100 invalidations per 100 cycles. Each SRAM draws its Liberty power plus 4 mW.
-     - 94.39 mW, of which 82.04 mW in the SRAMs
-     - 2.363%, 16.5 mV
-     - 0.821%, 5.8 mV
+     - 94.21 mW, of which 82.05 mW in the SRAMs
+     - 1.262%, 8.8 mV
+     - 1.349%, 9.4 mV
    * - Functional at 1.25 times
      - the same, scaled
-     - 118.0 mW
-     - 2.953%, 20.7 mV
-     - 1.026%, 7.2 mV
+     - 117.8 mW
+     - 1.578%, 11.0 mV
+     - 1.686%, 11.8 mV
    * - Shift
      - ``test=shift`` from 4,783.5 to 6,283.5 ns, 300 shift pulses at 5 ns. The SRAMs are disabled and draw their Liberty power at that activity (8.02 mW).
-     - 26.90 mW
-     - 0.759%, 5.3 mV
-     - 0.393%, 2.8 mV
+     - 27.06 mW
+     - 0.487%, 3.4 mV
+     - 0.492%, 3.4 mV
 
 Static drop is linear in the load current, so the 1.25 times row is the
 functional row scaled. The worst VDD drop in the functional case sits at a
-hold buffer on the read data of bank 0's second tag SRAM (``hold15173``, at
-34.2, 26.2 um), 26.5 um from the nearest VDD bump, because no VDD bump lies
-west of x = 50 um or south of y = 50 um. The worst VSS rise sits at a clock
-buffer of bank 0's registers (``clock_split_4_1``, at 33.8, 74.0 um), 9.9 um
-from the nearest VSS bump. In shift both sit at a clock buffer on the gated
-clock of bank 0's second tag read registers
-(``clkbuf_4_14_0_g_bank[0].u_bank.g_tag_read[1].u_gate.gclk``, at 33.9,
-34.8 um for VDD and at 33.9, 34.6 um for VSS), 19.3 um from the nearest VDD
-bump and 13.8 um from the nearest VSS bump.
+delay buffer of the clock entry (``delaybuf_5_core_clk``, at 34.2, 176.3 um)
+and the worst VSS rise at an SRAM clock buffer (``sram_clock_buffer_8``, at
+34.2, 230.6 um), both on the west side between bump columns. In shift both
+sit near (34, 38) um, south of the first VSS bump row's gap.
 
-Of the block's 3%, run 13 uses 2.953% on VDD at 1.25 times the burst, which
-leaves 0.05 points. Everything between the chip's supply and the bumps
-(package, bumps and any redistribution above M9) is outside this figure and
-must fit in the chip's own allowance, which the specification does not give.
-The top should also allow for both rails at once. A cell sees the VDD drop
-plus the VSS rise at its own place, at most 4.0% (27.9 mV) at 1.25 times the
-burst in run 13, since the two worst points lie apart. Each block draws about
-135 mA in the burst (169 mA at 1.25 times), about 11 mA for each VDD bump on
-average.
+Of the block's 3%, run 16 uses 1.686% on VSS and 1.578% on VDD at 1.25 times
+the burst. Everything between the chip's supply and the bumps (package,
+bumps and any redistribution above M9) is outside this figure and must fit
+in the chip's own allowance, which the specification does not give. A cell
+sees the VDD drop plus the VSS rise at its own place, at most 3.3% at 1.25
+times the burst if both worst points fell on one cell, which they do not.
+Each block draws about 135 mA in the burst (168 mA at 1.25 times), about
+21 mA for each of the 8 VDD bumps on average.
 
 ``make ir-report`` prints these figures from sign-off's output folders of the
 two power cases (``IR_FUNC`` and ``IR_SHIFT``, by default
 ``build/signoff/dcu-func`` and ``build/signoff/dcu-shift``). It fails unless
 every chain cell toggles on at least 99% of its clock pulses in the shift
-case, which is the specification's shift case. In run 13 every one of the
+case, which is the specification's shift case. In run 16 every one of the
 11,167 chain cells toggled on each pulse (1.000 on average and at the
 lowest), and the report passed both cases. ``make ir-report-bad`` shows it
 failing on broken copies of those folders.

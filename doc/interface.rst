@@ -215,9 +215,10 @@ Both channels may be accepted in one cycle. For snoops spread over the four
 banks, as consecutive lines are, the unit sustains one snoop lookup per cycle
 in total and sends one invalidation per cycle while ``inv_ready`` is high. A
 single bank sustains one snoop hit every second cycle, because each hit reads
-and then writes its sharer row in a single-port macro. Up to four snoops of different sets that reach an idle
-bank together are looked up one per cycle in order, so without other
-contention the k-th of them (k = 0 to 3) raises ``inv_valid`` in cycle 8 + k.
+and then writes its sharer row in a single-port macro. Up to four snoops of
+different sets that reach an idle bank together are looked up one per cycle
+in order, so without other contention the k-th of them (k = 0 to 3) raises
+``inv_valid`` in cycle 8 + k.
 
 Fills
 ~~~~~

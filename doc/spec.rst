@@ -552,12 +552,17 @@ worst port register from 57.3 to 50.1 ps from the mean, with 212 swaps; the
 second fed one split buffer (``clock_split_0_0``, above the four late
 registers of ``u_cp``) from one level higher, and sign-off then read
 +10.3 ps of setup at SS, +0.1 ps of hold at FF and 41.5 ps of port skew.
+In run 16, on the RTL with the reset gate, the first part ended with every
+cell on the failing paths (``fill_valid`` into the tracker's poison flops)
+already SLVT, the second found nothing left to swap, and sign-off read
+-30.3 ps of setup at SS, -2.2 ps of hold at FF and 50.3 ps of port skew.
 
 Floorplan
 ---------
 
 Utilization here is the standard-cell area, taps included, over the core area
-less the macros, and it is 56% at the final database. Sign-off's
+less the macros, and the target is 56% at the final database (55.0% in run
+14, 54.7% in run 16). Sign-off's
 ``utilisation_pct`` counts the macros as used and reads about 80%. The
 floorplan script computes both.
 

@@ -8,9 +8,9 @@ three threads, beside run 14. Two went on to global route. They answer the
 misses of the clock section that run 13 left (group means 13.6 and 26.3 ps
 apart at FF and SS against 10 and 20, group 2's skew 146.3 ps against 120,
 the lockup latch of chain 8 69.0 ps from the group 0 mean against 50). None
-was routed, and ``main`` keeps run 14's tree step; the scripts of trial 15e
-are on the branch ``tree-step`` (commit 30b211d, and 14aba8b, which corrects
-a comment).
+was routed, and ``main`` keeps run 14's tree step. The scripts of trial 15e
+were kept on a side branch that was not carried into this repository, so
+they are described here and not in the tree.
 
 Causes read before the trials
 -----------------------------

@@ -60,8 +60,12 @@ set parasitics [annotate $spef]
 puts "Corner $corner, mode $mode, parasitics $parasitics"
 
 # Latest arrival at a pin by clock and clock edge, in ps from that edge. The
-# source paths of generated clocks are left out.
-proc arrivals {pin_name} {
+# source paths of generated clocks are left out, and with from_registers 1 so
+# are paths from input ports, whose tags carry no clock path (crpr_pin null).
+# In test mode core_rst_n reaches the six handshake outputs through their
+# reset gate, and the model holds that path as a combinational arc, not as
+# clock to output.
+proc arrivals {pin_name {from_registers 0}} {
   set found {}
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   foreach rf {rise fall} {
@@ -69,6 +73,9 @@ proc arrivals {pin_name} {
     while {[$paths has_next]} {
       set path [$paths next]
       if {[string match "*(genclk)*" [$path tag]]} {
+        continue
+      }
+      if {$from_registers && [string match "*crpr_pin null*" [$path tag]]} {
         continue
       }
       set fields [split [$path tag]]
@@ -135,7 +142,7 @@ set unmodelled 0
 foreach port [get_ports -filter "direction == output"] {
   set port_name [get_full_name $port]
   set kinds {}
-  dict for {key time} [arrivals $port_name] {
+  dict for {key time} [arrivals $port_name 1] {
     set kind [expr {[[sta::find_clock [lindex $key 0]] is_generated] ? "internal" : "output"}]
     lappend kinds $kind
     puts $report [format "%s %s %s %s %.2f" $kind $port_name {*}$key $time]

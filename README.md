@@ -12,15 +12,23 @@ gating.
 
 ![Placed dcu (run 11, make picture): twelve SRAMs in two rows of six with three channels each, the band between them, flops coloured by unit, and the clock entry at the east edge](runs/placed.png)
 
-The block is signed off. Run 14 is `make signoff` on a clean checkout of
-commit d422d30 with an empty build folder: it rebuilt the block from the
-RTL to GDS, ECO stage included, and `signoff` ends `SIGNOFF PASS` in both
-power configurations (29 checks passed in each) with an empty
-`signoff/pending`, and the project's own checks pass (scan simulation,
-final checks, hand-off views). It reproduced run 13's database and figures
-exactly (run record "Clean checkout sign-off"): setup +10.3 ps at SS, hold
-+0.1 ps at FF, port skew 41.5 ps against 50 ps. Sign-off's release bars
-pass as well. Release 1.0 (run 11) stays the tagged release.
+The block is not signed off. Run 16 is `make signoff` on a clean checkout
+with an empty build folder, after three mends: the six handshake outputs are
+now closed as soon as `core_rst_n` falls, the supplies are fed from one bump
+array of 50 um pitch with VDD and VSS alternating (with a denser M8 and M9
+mesh), and the shift constraints hold `scan_en` through what it drives so
+that every register behind a clock gate is timed in shift. The new layout
+misses sign-off in both power configurations (run record "Reset gate, bump
+array and shift constraints"): setup by 30.3 ps at SS on two `fill_valid`
+paths into the tracker's poison flops, hold by 2.2 ps at FF on one `scan_in`
+path, the slew limit at FF on 8 pins by up to 10 ps, and port skew at SS by
+0.3 ps (`scan_lockup_5`). Utilization came out 54.7%, below the floorplan
+check's one-point bound. The scan simulation passes, and the hand-off views
+pass their check after a correction to the timing-model script that the run
+called for. The IR drop on the new bump array passes with room
+(VDD 1.262% and VSS 1.349% at the peak against 2.4%). Run 14's signed-off
+database was built from the previous RTL and is no longer what `make`
+builds. Release 1.0 (run 11) stays the tagged release.
 
 ## Release 1.0
 
@@ -51,52 +59,55 @@ run. The last sign-off of each configuration ran with `--record` and wrote
 
 ## RTL freeze
 
-The RTL is frozen at commit 6e9d5c2 (the snoop match register), with one
-later change: the stagger delay line branches so that each step's last cell
+The RTL is frozen at commit 6e9d5c2 (the snoop match register), with two
+later changes. The stagger delay line branches so that each step's last cell
 drives only its group mux, because run 8's last group 3 delay cell drove a
-25 fF wire and its routed steps came out 535 to 649 ps. The outline is fixed
-with the freeze (`flow/outline.mk`, made by `flow/floorplan.py`): core
-150.120 x 228.960 um (1.53:1), die 154.440 x 233.280 um = 36,027.8 um2,
-channels 15.876 um.
+25 fF wire and its routed steps came out 535 to 649 ps. And a third stage of
+the reset synchronizer gates the six handshake outputs (`snp0_ready`,
+`snp1_ready`, `fill_ready`, `cp_req_ready`, `inv_valid`, `cp_rsp_valid`), so
+that they fall as soon as `core_rst_n` falls and no transfer completes at
+the edge that resets the logic behind them; the units' handshake logic reads
+the gated values. The second change went in with run 16, a new run from the
+RTL, which also builds the denser M8 and M9 mesh that the bump array needs.
+The outline is fixed with the freeze (`flow/outline.mk`, made by
+`flow/floorplan.py`): core 150.120 x 228.960 um (1.53:1), die 154.440 x
+233.280 um = 36,027.8 um2, channels 15.876 um.
 
 ## Targets and results
 
-Run 14 figures come from its final database, built by `make signoff` on a
+Run 16 figures come from its final database, built by `make signoff` on a
 clean checkout (see above), and from the sign-off runs and own checks that
-`make signoff` ran on it; `make ir-report` read its two sign-off folders.
-Where a source below was not part of `make signoff`, the figure is run
-13's, whose final database run 14 reproduced byte for byte (DEF, netlist,
-SDC; SPEF and GDS but for their time stamps). The bench figures come from
-sign-off's bench, coverage and mutant checks on the frozen RTL in the same
-runs.
+it ran. The bench figures come from sign-off's bench, coverage and mutant
+checks on the same RTL in the same runs.
 
-| Target | Specification | Measured (run 14) | Source |
+| Target | Specification | Measured (run 16) | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: func +10.3 ps at SS, +95.9 ps at TT; shift and capture +1.2 ns | sign-off `slack` |
-| Hold | met at FF, 10 ps uncertainty, every mode | met: func +0.1 ps and capture +0.1 ps at FF, shift +5.1 ps | sign-off `slack` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | missed: func -30.3 ps at SS (`fill_valid` to `u_tracker.poison[1]`, 2 endpoints), +97.8 ps at TT; shift and capture +1.2 ns | sign-off `slack` |
+| Hold | met at FF, 10 ps uncertainty, every mode | missed: func -2.2 ps and capture -1.7 ps at FF (`scan_in[3]` to one SI pin); shift +7.8 ps | sign-off `slack` |
 | Snoop lookups | 1 per cycle | 99.6 per 100 cycles | bench `test=workload` |
 | Invalidations | 1 per cycle | 100 per 100 cycles | bench `test=workload` |
 | Snoop to invalidation | at most 8 cycles | 8 cycles | bench `test=latency` |
 | Fills | `TRACKER_ENTRIES / 64` per cycle | 37.1 per 100 cycles at 24 entries (0.989 of the target) | bench `test=workload` |
 | `TRACKER_ENTRIES` | 24 to 48 | 24 | synthesis, runs 1 and 5 |
-| Port budgets | snoop 500 ps, cluster 450 ps, command 350 ps | set as specified and met | sign-off `sdc`, `slack` |
-| Port skew | port registers within 5% of the period of the mean | met: func 41.5 ps at SS, 29.6 at TT, 31.6 at FF against 50 ps (1,870 port registers); shift met | sign-off `clocks` |
-| Clock pin slew | 60 ps at TT | met, 47.7 ps | sign-off `clocks` |
-| Cells | about 50,000 placed | 49,885 placed; 62,159 at the final database with the tree and 9,577 hold buffers | `make cells-check`, sign-off `size` |
-| Utilization | 56% of the core less the macros | 55.0% (77.1% counting the macros), within the 1 point bound | `make final-checks` |
+| Port budgets | snoop 500 ps, cluster 450 ps, command 350 ps | set as specified; the cluster budget of `fill_valid` is missed by the setup miss above | sign-off `sdc`, `slack` |
+| Port skew | port registers within 5% of the period of the mean | missed at SS by 0.3 ps: func 50.3 ps at SS (`scan_lockup_5`), 36.7 at TT, 30.2 at FF against 50 ps (1,873 port registers); shift met | sign-off `clocks` |
+| Clock pin slew | 60 ps at TT | met, 44.8 ps | sign-off `clocks` |
+| Data slew | the Liberty limits | missed at FF on 8 pins, worst 330 ps against 320 ps | sign-off `electrical` |
+| Cells | about 50,000 placed | 51,660 at synthesis; 61,770 at the final database with the tree and 8,756 hold buffers | sign-off `size` |
+| Utilization | 56% of the core less the macros | 54.7% (76.9% counting the macros), below the 1 point bound | `make final-checks` |
 | Outline | about 1.5:1 | 1.53:1, die 36,027.8 um2 | `flow/outline.mk` |
-| Pin edges, layers | snoop south, cluster north, command west, scan east; signals M1 to M7 | 386 ports on their edges; signals on M2 to M7, M8 and M9 power only | `make final-checks`, sign-off `routing` |
-| SLVT | at most 28% of cells | 8.4% | `make final-checks` |
-| Hold buffers | under 8% of cell area | 9,577 cells, 698.2 um2, 7.35% | `make final-checks` |
-| Stagger | 0.5 ns between groups | 478.0, 496.7, 493.6 ps at TT at the group mux inputs (routed, extracted), group 3 at 2,286 ps at SS; at the flops 266, 481 and 407 ps | `make final-checks`, `doc/scan_chains.rst` |
-| Chains | 16, within 5% inside a group, lockup latch at each group crossing | 701 to 702, 689, 673 and 722 flops; 12 lockup latches | `make final-checks` |
-| Scan | shift simulation through every chain | PASS at SS and FF, both ends of the `scan_en` window; captured SRAM read data bits unknown and not compared | `make scan-sim` |
-| IR drop, functional | 3% at 1.25 times the burst peak, 4 mW a SRAM | 94.39 mW; VDD 2.363% (16.5 mV) at the peak, 2.953% at 1.25 times it; VSS 0.821% | sign-off `power`, `ir`; `make ir-report` |
-| IR drop, shift | 3% with every flop toggling each shift cycle | 26.90 mW; VDD 0.759% (5.3 mV), VSS 0.393%; 1.000 toggles per flop and shift cycle | sign-off `power`, `ir`; `make ir-report` |
+| Pin edges, layers | snoop south, cluster north, command west, scan east; signals M1 to M7 | ports on their edges; signals on M2 to M7, M8 and M9 power only | `make final-checks`, sign-off `routing` |
+| SLVT | at most 28% of cells | 9.4% | `make final-checks` |
+| Hold buffers | under 8% of cell area | 8,756 cells, 638.3 um2, 6.76% | `make final-checks` |
+| Stagger | 0.5 ns between groups | 479.1, 492.3 and 501.8 ps at TT (extracted), group 3 at 2,293 ps at SS | `make final-checks` |
+| Chains | 16, within 5% inside a group, lockup latch at each group crossing | 701 to 702, 689, 673 and 722 flops | `make final-checks` |
+| Scan | shift simulation through every chain | PASS at SS and FF, both ends of the `scan_en` window; 1,920 of 22,310 captured bits unknown and not compared | `make scan-sim` |
+| IR drop, functional | 3% at 1.25 times the burst peak, 4 mW a SRAM | 94.21 mW; VDD 1.262% (8.8 mV) at the peak, 1.578% at 1.25 times it; VSS 1.349% (9.4 mV), 1.686% | sign-off `power`, `ir` |
+| IR drop, shift | 3% with every flop toggling each shift cycle | 27.06 mW; VDD 0.487% (3.4 mV), VSS 0.492% (3.4 mV); 1.000 toggles per chain cell and shift pulse | sign-off `power`, `ir`; `make ir-report` |
 | DRC, LVS | no class beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 443 of 443 lines, 213 of 213 branches | sign-off `coverage` |
-| Detailed routing | inside one session | 1 hour 4 minutes in the route stage, then 1 hour 3 minutes in the ECO's full new route; 2 hours 49 minutes from the RTL to the final database, about 3 hours 20 minutes to the end of `make signoff` | run 14 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | sign-off `coverage` |
+| Detailed routing | inside one session | 1 hour 30 minutes in the route stage, then 1 hour 34 minutes in the ECO's full new route; 3 hours 50 minutes from the RTL to the final database | run 16 |
 
 TRACKER_ENTRIES: the first synthesis at 32 entries gave 54,430 cells, already
 over the planned 50,000 placed, so the tracker was set to the smallest allowed
@@ -113,7 +124,7 @@ apply.
 
 ## Sign-off
 
-`make signoff` on a clean checkout (run 14) ran
+`make signoff` on a clean checkout (run 16) ran
 `signoff run signoff/dcu.toml` (functional power case) and
 `signoff run signoff/dcu.toml -D variant=shift` (shift power case) on its
 final database, in full, with eight threads each, one after the other, and
@@ -125,29 +136,50 @@ power and IR.
 | lock, design, bench, coverage, mutants, gatesim | pass | pass |
 | size, equiv, rtl, structure, crossings | pass | pass |
 | placement, macros, grid, routing | pass | pass |
-| power | pass, 94.39 mW | pass, 26.90 mW |
-| ir | pass, VDD 2.363% | pass, VDD 0.759% |
+| power | pass, 94.21 mW | pass, 27.06 mW |
+| ir | pass, VSS 1.349%, VDD 1.262% | pass, VSS 0.492%, VDD 0.487% |
 | drc, lvs | pass | pass |
-| slack | pass (69 items) | pass (69 items) |
-| clocks | pass (21 items), func port skew 41.5 ps | pass (21 items) |
-| electrical | pass (19 items) | pass (19 items) |
-| corners, parasitics, sdc, constrained, exceptions, goals, record | pass | pass |
+| slack | FAIL: setup -30.3 ps func SS, hold -2.2 ps func FF, -1.7 ps capture FF | same |
+| clocks | FAIL: func port skew 50.3 ps at SS | same |
+| electrical | FAIL: slew at FF, 8 pins, worst 330 ps against 320 ps | same |
+| corners, parasitics, sdc, constrained, exceptions, goals | pass | pass |
+| record | FAIL: figures moved from run 13's `runs/signoff.csv` | same |
 | frozen, antenna, rebuilt, levels, faults | N/A | N/A |
-| verdict | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed |
+| verdict | `SIGNOFF FAIL`, 25 passed | `SIGNOFF FAIL`, 25 passed |
 
-Every figure equals run 13's. Run 13's `--record` runs wrote
-`runs/signoff.csv`, which run 14's record check compares against. Both
-configurations of run 14 also ran with `--release` (six threads each),
-which applies the release bars: `SIGNOFF PASS`, 29 passed in each. No
-release was tagged from run 14; release 1.0 stays the tagged one, and the
-integration notes now describe run 13's database, which run 14 reproduced.
+The record check holds the run to `runs/signoff.csv`, written by run 13's
+`--record` runs. It was not written again, because run 16 does not sign off.
+
+## Release notes
+
+No release was made from run 16, since it does not sign off. Release 1.0
+(run 11) stays the tagged release, and the signed-off database of runs 13
+and 14 belongs to the RTL, grid and constraints before this commit. Against
+that database, this commit changes what the top sees as follows:
+
+- `snp0_ready`, `snp1_ready`, `fill_ready`, `cp_req_ready`, `inv_valid` and
+  `cp_rsp_valid` fall as soon as `core_rst_n` falls (interface
+  specification, Reset).
+- The block sits on one 50 um bump array with VDD and VSS alternating, at
+  the position that the integration notes give (Power), and its M8 and M9
+  pins are 1.8 um straps at a 6 um pitch per net.
+- The shift constraints in the views hold `scan_en` through the stagger
+  select and the SRAM chip enables, so every register behind a clock gate
+  is timed in shift, and bound `scan_en` by a 4.0 ns maximum delay.
 
 ## Open items and known weaknesses
 
-- Hold at FF in func and capture is met by 0.1 ps (sign-off, runs 13 and
-  14). The
-  ECO's threshold voltage pass after the new route read +0.7 ps at FF and
-  found nothing to swap.
+- Run 16 misses setup at SS by 30.3 ps on two `fill_valid` paths into the
+  tracker's poison flops, whose cells are all SLVT after the ECO, and whose
+  clock is 21 ps ahead of the mean. A trial outside the flow (SLVT poison
+  flops, their clock leaf buffers one step slower) reached -16.4 ps; the
+  rest needs an ECO with a new route or a tree step that puts these port
+  registers at the mean (run record "Reset gate, bump array and shift
+  constraints").
+- Run 16 misses hold at FF by 2.2 ps (func) and 1.7 ps (capture) on one
+  `scan_in[3]` path, port skew at SS by 0.3 ps at `scan_lockup_5`, and the
+  data slew limit at FF on 8 pins by up to 10 ps. The ECO's second pass
+  found nothing left to swap for the hold miss and the skew.
 - Four `u_cp` port registers sat one clock level deeper than their
   neighbours, behind a leaf that the tree step split for clock pin slew
   (57.2 ps from the mean at SS in run 12). The ECO now feeds that split
@@ -158,8 +190,9 @@ integration notes now describe run 13's database, which run 14 reproduced.
 - The router's incremental mode did not finish on the routed database (it
   stopped on a pin without an access point, away from the edits, in runs 12
   and 13), so the ECO clears every signal wire and routes in full again (1
-  hour 3 minutes in run 14). `make signoff` from a clean checkout takes
-  about 3 hours 20 minutes at 12 threads.
+  hour 28 minutes in run 16, 1 hour 3 minutes in run 14). `make signoff`
+  from a clean checkout took about 4 hours 40 minutes at 12 threads in run
+  16.
 - The SRAM taps of bank 2's tag macros were 48.2 and 49.4 ps ahead of their
   bank registers' mean at FF in the clock report at global route, under the
   50 ps that the clock section asks for. On run 13's final database with its
@@ -187,22 +220,23 @@ integration notes now describe run 13's database, which run 14 reproduced.
   global route, where it misses hold at FF by 3.8 ps on one pin, group 0's
   skew stays 129.6 ps, the taps stay up to 57.8 ps early at SS, and
   utilization falls to 54.7%, below the bound (run record "Tree step
-  trials"). `main` keeps run 14's tree step; trial 15e's scripts are on the
-  branch `tree-step`.
-- Utilization is 55.0% (runs 13 and 14; 55.01% in run 12), inside the one
-  point bound by 0.01 point, so a tree or hold repair that needs fewer
-  buffers takes the block below the bound on the frozen outline.
+  trials"). `main` keeps run 14's tree step; trial 15e's scripts were not
+  carried into this repository and are described in that record only. The
+  clock report was not run on run 16.
+- Utilization is 54.7% in run 16, below the floorplan check's one-point
+  bound around 56%, with 8,756 hold buffers (run 14: 55.0% with 9,577). The
+  frozen outline leaves no margin, so any tree or hold repair that needs
+  fewer buffers takes the block below the bound.
 - `HOLD_SLACK_MARGIN` stays 20 ps. `make hold-margin` on runs 12 and 13
   gives 45 ps from the 1st percentile of the hold change between global
   route and the first routed database (run 11: 30 ps), most of it on scan
   enable pins with slack to spare; the hold buffers are already 7.35% of the
   cell area against 8%. It does not compare the ECO's new route.
-- The scan simulation leaves 2,304 of the 22,310 captured bits (10.3%)
-  unchecked in runs 12 to 14, since they are unknown in its reference
-  capture. In run 11 they were 1,920, all flops that capture SRAM read
-  data, which the kit model drives unknown after a clock with the chip
-  enable low; the simulation does not name the flops behind the later
-  count.
+- The scan simulation leaves 1,920 of the 22,310 captured bits (8.6%)
+  unchecked in run 16, since they are unknown in its reference capture (run
+  11 also had 1,920, all flops that capture SRAM read data, which the kit
+  model drives unknown after a clock with the chip enable low; runs 12 to
+  14 had 2,304). The simulation does not name the flops behind the count.
 - Mutant 105 of the draw (the zero test of the older-snoop count in
   `dcu_cp` stuck at 0) survives. `make cp-proof` proves with PDR that it
   changes no output of `dcu_cp` given the window's pop rule, which it also
