@@ -14,17 +14,17 @@ dcu-func,cell_area_um2,9494.32
 dcu-func,core_area_um2,34371.5
 dcu-func,die_area_um2,36027.8
 dcu-func,die_aspect,1.51049
-dcu-func,excepted_endpoints,12952
-dcu-func,exceptions,11
+dcu-func,excepted_endpoints,35584
+dcu-func,exceptions,14
 dcu-func,fill_rate_per_entry,0.989333
 dcu-func,hold_slack_ns,0.000118
-dcu-func,max_delays_ns,1
+dcu-func,max_delays_ns,5
 dcu-func,period_ns,1
 dcu-func,power_mw,94.387
 dcu-func,setup_slack_ns,0.01025
 dcu-func,synth_cells,51103
-dcu-func,timed_endpoints,71119
-dcu-func,wire_length_um,495115
+dcu-func,timed_endpoints,82440
+dcu-func,wire_length_um,515435
 dcu-shift,bench_burst_from_ns,3460
 dcu-shift,bench_burst_to_ns,4460
 dcu-shift,bench_cycles,820
@@ -40,14 +40,14 @@ dcu-shift,cell_area_um2,9494.32
 dcu-shift,core_area_um2,34371.5
 dcu-shift,die_area_um2,36027.8
 dcu-shift,die_aspect,1.51049
-dcu-shift,excepted_endpoints,12952
-dcu-shift,exceptions,11
+dcu-shift,excepted_endpoints,35584
+dcu-shift,exceptions,14
 dcu-shift,fill_rate_per_entry,0.989333
 dcu-shift,hold_slack_ns,0.000118
-dcu-shift,max_delays_ns,1
+dcu-shift,max_delays_ns,5
 dcu-shift,period_ns,1
 dcu-shift,power_mw,26.8986
 dcu-shift,setup_slack_ns,0.01025
 dcu-shift,synth_cells,51103
-dcu-shift,timed_endpoints,71119
-dcu-shift,wire_length_um,495115
+dcu-shift,timed_endpoints,82440
+dcu-shift,wire_length_um,515435
