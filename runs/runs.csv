@@ -15,3 +15,4 @@ run,stage reached,setup WNS ps (func SS),setup TNS ps (func SS),hold WNS ps (FF)
 14,final (make signoff on a clean checkout; SIGNOFF PASS in both configurations; own checks pass),10.3,0.0,0.1,0,0,9494.3,62159,17_clean_checkout_signoff.rst
 15,global route (tree step trials; trial 15e),-21.8,-191.0,-3.8,0,,9436.2,61488,18_tree_step_trials.rst
 16,final (make signoff on a clean checkout; SIGNOFF FAIL in both configurations: slack, clocks, electrical, record; own utilization check fails),-30.3,-46.5,-2.2,0,0,9447.6,61770,19_reset_gate_run.rst
+17,final (make signoff on a clean checkout; record failed on the old runs/signoff.csv; SIGNOFF PASS in both configurations on the renewed record; own utilization check fails),0.5,0.0,5.6,0,0,9450.6,61808,20_useful_skew_run.rst
