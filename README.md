@@ -12,48 +12,19 @@ gating.
 
 ![Placed dcu (run 11, make picture): twelve SRAMs in two rows of six with three channels each, the band between them, flops coloured by unit, and the clock entry at the east edge](runs/placed.png)
 
-Run 17 is `make signoff` on a clean checkout with an empty build folder
-(run record "Useful skew and margins in the buffer ECO"). It builds the
-three mends of run 16 (the six handshake outputs closed as soon as
-`core_rst_n` falls, one bump array of 50 um pitch with VDD and VSS
-alternating and a denser M8 and M9 mesh, and shift constraints that hold
-`scan_en` through what it drives), and a buffer ECO that now delays the
-clock of registers short of setup, moves late lockup latch taps one level
-up, and buffers hold and slew with margins. Every sign-off check passed in
-both power configurations except `record`, whose file still held run 13's
-figures when the run read it; with the figures renewed (commit 011120a),
-sign-off on the same final database gives the verdicts in the sign-off
-table below. Setup is met by 0.5 ps at SS and hold by 5.6 ps at FF. The IR
-drop on the bump array is VDD 1.263% and VSS 1.349% at the peak against
-2.4%. Utilization is 54.8%, below the floorplan check's one-point bound
-around 56%, which the own final checks fail.
-
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run 11,
-built in the main checkout with this flow (`make grt`, `make route` and
-`make final` with `NUM_CORES=12`), then `signoff` in both power
-configurations and the own checks (`make final-checks`, `make scan-sim`,
-`make views`, `make ir-report`, `make hold-margin`) on its final database.
-They do not come from a `make signoff` on a clean checkout, which was not
-run. The last sign-off of each configuration ran with `--record` and wrote
-`runs/signoff.csv`, the figures that later runs are held to.
-
-- Verdicts: `SIGNOFF OPEN` in both configurations (slack, clocks and
-  electrical open, each miss in `signoff/pending`); 25 checks pass in each,
-  DRC and LVS included.
-- Own checks: scan simulation PASS (16 chains, SS and FF, both ends of the
-  `scan_en` window, scan DEF traced), views check PASS, IR report PASS,
-  four-state run PASS, stagger PASS, SLVT and hold-buffer shares PASS,
-  utilization FAIL (54.97%). `make hold-margin` gives its figures and ends
-  FAIL on the ECO's 304 swaps and 46 renamed nets, which it reads as
-  netlist differences between the two databases. `make checks-bad` saw each
-  own check fail on its broken input.
-- Hand-off: `make views` builds the GDS, LEF abstract, Liberty models for
-  func, shift and capture at SS, TT and FF, the netlist, SPEF at each corner,
-  the mode SDCs and the scan DEF in `build/views`. The figures that rest on
-  the SRAMs' typical-only model are estimates.
-- Open: the items of `signoff/pending`, and the weaknesses below.
+The design is not signed off. Release 1.1 (commit f4a7e82, tag `v1.1`) is
+built by run 17, `make signoff` on a clean checkout with an empty build
+folder. `signoff` passes every check in both power configurations on its
+final database (sign-off table below), but the own final checks fail on
+utilization: 54.8% of the core less the macros, against 56% with the
+floorplan check's one-point bound. The cause is fewer hold buffers on the
+outline frozen at RTL freeze (8,756 in run 17; run 14 had 9,577 and
+55.0%), and no logic may be added to reach a size. That miss stands in
+`signoff/pending` under `final-checks`, and while the row stands the design
+is not signed off. Run 17's own sign-off step also did not pass by itself:
+it ended `SIGNOFF FAIL` on `record` alone, as its `runs/signoff.csv` held
+figures from older runs, and the `SIGNOFF PASS` in the table comes from
+sign-off run again on the same final database with the record renewed.
 
 ## RTL freeze
 
@@ -92,16 +63,16 @@ checks on the same RTL in the same runs.
 | Clock pin slew | 60 ps at TT | met, 45.9 ps | sign-off `clocks` |
 | Data slew | the Liberty limits | met | sign-off `electrical` |
 | Cells | about 50,000 placed | 51,660 at synthesis; 61,808 at the final database with the tree and 8,756 hold buffers | sign-off `size` |
-| Utilization | 56% of the core less the macros | 54.8% (76.9% counting the macros), below the 1 point bound | `make final-checks` |
+| Utilization | 56% of the core less the macros | missed: 54.8% (76.9% counting the macros), below the 1 point bound; in `signoff/pending` as `final-checks` | `make final-checks` |
 | Outline | about 1.5:1 | 1.53:1, die 36,027.8 um2 | `flow/outline.mk` |
 | Pin edges, layers | snoop south, cluster north, command west, scan east; signals M1 to M7 | ports on their edges; signals on M2 to M7, M8 and M9 power only | `make final-checks`, sign-off `routing` |
 | SLVT | at most 28% of cells | 9.3% | `make final-checks` |
 | Hold buffers | under 8% of cell area | 8,756 cells, 638.3 um2, 6.75% | `make final-checks` |
-| Stagger | 0.5 ns between groups | 479.1, 492.0 and 501.4 ps at TT (extracted), group 3 at 2,293 ps at SS | `make final-checks` |
+| Stagger | 0.5 ns between groups | 479.1, 492.0 and 501.4 ps at TT (extracted), group 3 at 2,292 ps at SS | `make final-checks` |
 | Chains | 16, within 5% inside a group, lockup latch at each group crossing | 701 to 702, 689, 673 and 722 flops | `make final-checks` |
 | Scan | shift simulation through every chain | PASS at SS and FF, both ends of the `scan_en` window; 1,920 of 22,310 captured bits unknown and not compared | `make scan-sim` |
 | IR drop, functional | 3% at 1.25 times the burst peak, 4 mW a SRAM | 94.25 mW; VDD 1.263% (8.8 mV) at the peak, 1.579% at 1.25 times it; VSS 1.349% (9.4 mV), 1.686% | sign-off `power`, `ir` |
-| IR drop, shift | 3% with every flop toggling each shift cycle | 27.07 mW; VDD 0.487% (3.4 mV), VSS 0.493% (3.5 mV); toggles per chain cell from `make ir-report` on run 16 (1.000), not run on run 17 | sign-off `power`, `ir` |
+| IR drop, shift | 3% with every flop toggling each shift cycle | 27.07 mW; VDD 0.487% (3.4 mV), VSS 0.493% (3.5 mV); 1.000 toggles per chain cell and pulse (`make ir-report`) | sign-off `power`, `ir` |
 | DRC, LVS | no class beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches | sign-off `coverage` |
@@ -125,17 +96,13 @@ apply.
 `make signoff` on a clean checkout (run 17) ran
 `signoff run signoff/dcu.toml` (functional power case) and
 `signoff run signoff/dcu.toml -D variant=shift` (shift power case) on its
-final database, in full, with eight threads each, one after the other, and
-an empty `signoff/pending`. Both ended `SIGNOFF FAIL` with 28 checks passed
-and only `record` failing, because the checkout still held run 13's
-`runs/signoff.csv` when they read it: the shift constraints had moved the
-exception and endpoint counts and the new mesh the wire length. Those
-figures were renewed from run 16's database (`signoff run --only
-exceptions,constrained,routing --record`, commit 011120a), and sign-off
-then ran again in full on run 17's final database from a checkout of
-011120a, both configurations side by side with seven threads each. That
-second run gives the table. Both configurations share every check but
-power and IR.
+final database, in full. Both ended `SIGNOFF FAIL` with 28 checks passed
+and only `record` failing, since the exception and endpoint counts and the
+wire length had moved from the `runs/signoff.csv` of that checkout. With
+those figures renewed (commit 011120a), sign-off ran again in full in both
+configurations on the same final database; that run gives the table. Both
+configurations share every check but power and IR. `signoff/pending` holds
+one row, the project's own `final-checks` (utilization, above).
 
 | Check | Functional case | Shift case |
 |---|---|---|
@@ -159,10 +126,13 @@ length. It was not written from run 17.
 
 ## Release notes
 
-Release 1.1 is the commit tagged `v1.1`, built by run 17 (`make signoff`
-on a clean checkout; `SIGNOFF PASS` in both configurations once the record
-was renewed, as above). Against release 1.0 and the signed-off database of
-runs 13 and 14, it changes what the top sees as follows:
+Release 1.1 is commit f4a7e82 (tag `v1.1`), built by run 17. It is not
+signed off: the own final checks fail on utilization (54.8% against 56%
+with a one-point bound, from fewer hold buffers on the outline frozen at RTL
+freeze), which stands in `signoff/pending` under `final-checks`, and run
+17's `make signoff` passed `signoff` only once its record was renewed (see
+above). Against release 1.0 and the signed-off database of runs 13 and 14,
+it changes what the top sees as follows:
 
 - `snp0_ready`, `snp1_ready`, `fill_ready`, `cp_req_ready`, `inv_valid` and
   `cp_rsp_valid` fall as soon as `core_rst_n` falls (interface
@@ -175,9 +145,16 @@ runs 13 and 14, it changes what the top sees as follows:
   is timed in shift, and bound `scan_en` by a 4.0 ns maximum delay.
 - Thirteen tracker registers on `fill_valid` paths are clocked one or two
   buffers later than their leaf (useful skew), within 42 ps of the mean.
-- The own final checks fail on utilization (54.8% against 56% with a
-  one-point bound); the integration notes' pin table and scan sections
-  still give run 13's figures.
+- The signal pins keep their edges and layers, but sit at other places
+  along them, since the pin placer follows the new placement (integration
+  notes, Pins).
+
+Release 1.0 is commit fdc4317 (tag `v1.0`), built by run 11 in the main
+checkout with this flow (`make grt`, `make route` and `make final` with
+`NUM_CORES=12`), not by `make signoff` on a clean checkout. `signoff` ended
+`SIGNOFF OPEN` in both configurations, with hold, port skew, data slew,
+port buffers, utilization and the hold margin comparison open, so it was
+not signed off either.
 
 ## Open items and known weaknesses
 
@@ -207,9 +184,10 @@ runs 13 and 14, it changes what the top sees as follows:
   50 ps that the clock section asks for. On run 13's final database with its
   extracted SPEF (`make clock-report CLOCK_SPEF=...`) every SRAM tap is 66.9
   to 91.9 ps ahead at FF.
-- The stagger at the flops is 266, 481 and 407 ps at TT, since group 0 runs
-  through its root buffer and a deeper tree while groups 1 to 3 run through
-  their muxes; the steps of the delay line itself are 478 to 497 ps.
+- The stagger at the flops is 260, 463 and 428 ps at TT in run 17, since
+  group 0 runs through its root buffer and a deeper tree while groups 1 to 3
+  run through their muxes; the steps of the delay line itself are 479.1 to
+  501.4 ps.
 - The clock section's targets are missed on the signed-off database (run
   13's clock report on its extracted SPEF): the group means are 13.6 ps
   apart at FF and 26.3 ps at SS against 10 and 20 ps, the skew inside the
@@ -232,10 +210,16 @@ runs 13 and 14, it changes what the top sees as follows:
   trials"). `main` keeps run 14's tree step; trial 15e's scripts were not
   carried into this repository and are described in that record only. The
   clock report was not run on runs 16 and 17.
-- Utilization is 54.8% in run 17 (54.7% in run 16), below the floorplan check's one-point
-  bound around 56%, with 8,756 hold buffers (run 14: 55.0% with 9,577). The
-  frozen outline leaves no margin, so any tree or hold repair that needs
-  fewer buffers takes the block below the bound.
+- Utilization is 54.8% in run 17, below the floorplan check's one-point
+  bound around 56%, with 8,756 hold buffers (run 14: 55.0% with 9,577); it
+  stands in `signoff/pending` under `final-checks`. The frozen outline
+  leaves no margin, so any tree or hold repair that needs fewer buffers
+  takes the block below the bound.
+- The pin placer sets each signal pin's place inside its edge's region
+  (`flow/scripts/io_pins.tcl`) from the placement of the run, so a run that
+  changes the netlist moves pins along their edges: run 16 moved them
+  against run 13, and run 17 has run 16's. No pin placement is fixed for
+  the top, which must read the abstract of the release that it takes.
 - `HOLD_SLACK_MARGIN` stays 20 ps. `make hold-margin` on runs 12 and 13
   gives 45 ps from the 1st percentile of the hold change between global
   route and the first routed database (run 11: 30 ps), most of it on scan
@@ -314,7 +298,7 @@ own checks failing on a broken input.
 | `make clock-report` | clock latency and skew by stagger group and at the SRAM clock pins, with placement parasitics or a SPEF (`CLOCK_ODB`, `CLOCK_SDC`, `CLOCK_SPEF`) |
 | `make scan-sim` | the scan simulation through every chain of the final netlist, with the scan DEF's chains traced (`make scan-sim-bad` on a broken chain file and DEF) |
 | `make final-checks` | utilization, row density, groups and chains, cell shares, stagger steps and the four-state run on the final database and netlist (`make final-checks-bad`) |
-| `make views` | the hand-off views in `build/views`, checked against each other (`make views-check-bad`) |
+| `make views` | the hand-off views in `build/views` (GDS, LEF abstract, Liberty models for func, shift and capture at SS, TT and FF, netlists, SPEF at each corner, the mode SDCs and the scan DEF), checked against each other (`make views-check-bad`) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` in both power configurations (`signoff run signoff/dcu.toml` and `-D variant=shift`) and the own checks above; the last line counts the steps |
 
 ## Layout of the repository
