@@ -8,51 +8,64 @@ south edge, the cluster side to the north edge and the command processor to
 the west edge, brings the clocks, reset and test pins to the east edge, and
 feeds the block from bumps over its M9 straps.
 
-These notes describe run 16's final database, built by ``make signoff`` from
-a clean checkout, with parasitics extracted by OpenRCX. The block holds
-61,770 cells of 9,447.6 um2 after the tree, the hold buffers and the ECO,
-which fill 54.7% of the core less the macros (taps counted) and 76.9% with
-them. Figures that name run 13 come from the database of the previous RTL and
-grid and were not measured again on run 16.
+These notes describe run 17's final database, from which release 1.1 and
+its hand-off views come. Run 17 is ``make signoff`` from a clean checkout,
+with parasitics extracted by OpenRCX. The block holds 61,808 cells of
+9,450.6 um2 after the tree, the hold buffers and the ECO, which fill 54.8%
+of the core less the macros (taps counted) and 76.9% with them. A figure
+that was not measured on run 17 names its run.
 
-The block is not signed off. Sign-off ran on run 16's final database in both
-power configurations (functional and shift) and ends ``SIGNOFF FAIL`` in both,
-with the same misses. The main checks stand as follows.
+The design is not signed off. ``signoff`` passes every check in both power
+configurations (functional and shift) on run 17's final database, but the
+own final checks fail on utilization: 54.8% of the core less the macros,
+against 56% with the floorplan check's one-point bound. The cause is fewer
+hold buffers on the outline frozen at RTL freeze. That miss stands in
+``signoff/pending`` under ``final-checks``, and while the row stands the
+design is not signed off. Run 17's own sign-off step also did not pass by
+itself: it ended ``SIGNOFF FAIL`` on ``record`` alone, and the ``SIGNOFF
+PASS`` comes from sign-off run again on the same final database with the
+record renewed. The main checks stand as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Check
-     - Run 16, both power configurations
+     - Run 17, both power configurations
    * - Setup
-     - Missed in func at SS by 30.3 ps, on two paths from ``fill_valid`` to
-       the tracker's poison flops (``u_tracker.poison[1]`` the worst). Met in
-       shift and capture (+1.2 ns) and in func at TT (+97.8 ps) and FF.
+     - Met in func at SS by 0.5 ps, on the path from ``scan_in[12]`` to
+       ``scan_lockup_12``; +73.0 ps at TT and +114.1 ps at FF. Shift and
+       capture +1.19 ns or more.
    * - Hold
-     - Missed at FF by 2.2 ps in func and 1.7 ps in capture, on one path from
-       ``scan_in[3]`` to the SI pin of ``g_bank[3].u_bank.g_queue[0].above[7]``.
-       Shift is met, +7.8 ps at FF.
+     - Met at FF by 5.6 ps in func and capture, on the path from
+       ``g_bank[3].u_bank.update_lookup[5]`` to ``scan_retime_15``. Shift
+       +10.9 ps at FF.
    * - Port skew
-     - Missed in func at SS by 0.3 ps: ``scan_lockup_5`` is 50.3 ps from the
-       mean of the 1,873 port registers against 50 ps. Met at TT (36.7 ps) and
-       FF (30.2 ps) and in shift.
+     - Met in func at SS by 0.4 ps: ``scan_lockup_8`` is 49.6 ps from the
+       mean of the 1,873 port registers against 50 ps. 39.7 ps at TT and
+       35.9 ps at FF; met in shift.
    * - Clock slew
-     - Met at every clock pin, worst 44.8 ps at TT against 60 ps
+     - Met at every clock pin, worst 45.9 ps at TT against 60 ps
    * - Data slew
-     - Missed at FF on 8 pins, worst 330 ps against the 320 ps limit
+     - Met, worst 319.8 ps at FF against the 320 ps limit
    * - DRC, LVS, routing, IR
      - Pass, with 0 router violations
+   * - Utilization (own final checks)
+     - Missed: 54.8% against 56% with a one-point bound, in
+       ``signoff/pending`` under ``final-checks``
 
 Pins
 ----
 
 Signal pins sit on the die edge, on M5 at the north and south edges and on M4
-at the east and west edges. Pins are placed once, at the pin placement step
-of placement, and do not move afterwards. The table gives run 13's pins, read
-from its abstract, and they are where run 11 had them; run 16's were not read
-again. The port list and the
-meaning of every port are in the interface specification (Ports).
+at the east and west edges. Within a run they are placed once, at the pin
+placement step of placement, and do not move afterwards. The pin placer sets
+each pin's place inside its edge's region from that run's placement, so a
+run that changes the netlist moves pins along their edges: the top must take
+them from the abstract of the release that it uses. The table gives run
+17's pins, read from its abstract (``dcu.lef``), as pin centres. The port
+list and the meaning of every port are in the interface specification
+(Ports).
 
 .. list-table::
    :header-rows: 1
@@ -67,12 +80,12 @@ meaning of every port are in the interface specification (Ports).
      - M5
      - ``snp0_*``, ``snp1_*``
      - 88
-     - x = 2.1 to 56.8 um
+     - x = 2.0 to 55.4 um
    * - North
      - M5
      - ``fill_*``, ``inv_*``
      - 124
-     - x = 111.3 to 147.4 um
+     - x = 114.6 to 148.5 um
    * - West
      - M4
      - ``cp_req_*``, ``cp_rsp_*``
@@ -80,9 +93,9 @@ meaning of every port are in the interface specification (Ports).
      - y = 88.2 to 145.1 um
    * - East
      - M4
-     - ``scan_en`` (y = 88.4 um), ``test_mode`` (90.1 um), ``scan_clk`` (90.8 um), ``core_clk`` (115.2 um), ``core_rst_n`` (118.1 um), ``scan_in``, ``scan_out``
+     - ``scan_en`` (y = 88.2 um), ``test_mode`` (89.9 um), ``scan_clk`` (96.9 um), ``core_clk`` (115.2 um), ``core_rst_n`` (118.1 um), ``scan_in``, ``scan_out``
      - 37
-     - y = 88.2 to 118.1 um
+     - y = 88.2 to 121.7 um
 
 The supplies have no pins below M8. The abstract gives each supply net its
 straps on both mesh layers as pins, 1.8 um wide with 1.2 um between the two
@@ -140,7 +153,7 @@ The clock edge in these budgets is the mean arrival of the clock at the
 block's registers at each corner, not the edge at the clock pin. The top must
 therefore balance its own registers against that mean, which is the block's
 insertion delay. For ``core_clk`` it is 427 ps at SS, 318 ps at TT and
-257 ps at FF in run 16, as sign-off's clock check measures it: the mean over
+257 ps at FF in run 17, as sign-off's clock check measures it: the mean over
 the register clock pins with the extracted parasitics, each pin taken midway
 between its early and late arrival. The constraints that come with
 the views name, for each port budget, the register whose clock arrival is
@@ -246,31 +259,34 @@ the last shift pulse:
 
 ``make scan-sim`` applies both ends of the window, 3.0 ns after the fall and
 4.0 ns before the rise, with the stagger cells at their SS and at their FF
-delay. On run 13's final netlist every one of the 16 chains passed in all
-four cases. Of the 22,310 captured bits, 2,304 are unknown in the simulation
-and are not compared. In run 11 the unknown bits were 1,920, all from SRAM
-read data. The simulation does not name the flops behind the run 13 count.
+delay. On run 17's final netlist every one of the 16 chains passed in all
+four cases. Of the 22,310 captured bits, 1,920 are unknown in the simulation
+and are not compared. In run 11 the unknown bits were also 1,920, all from
+SRAM read data. The simulation does not name the flops behind the run 17
+count.
 
-Every ``scan_in`` port reaches its first cell through an input buffer in
-run 13. The block's tightest hold path still starts at a scan port. It runs
-from ``scan_in[15]`` to ``scan_lockup_15`` and meets hold at FF by 0.1 ps in
-func and capture and by 5.1 ps in shift. Every port is timed with its input changing
-at the block's clock mean at the earliest (a minimum input delay of 0), so the
-top's own delay to these pins adds to their hold margin.
+Every port reaches the logic through a buffer in run 17 (sign-off's port
+buffer item). The block's tightest hold path at FF runs from
+``g_bank[3].u_bank.update_lookup[5]`` to ``scan_retime_15`` and meets hold by
+5.6 ps in func and capture, so every path from a scan port meets it by at
+least that; in shift the tightest meets it by 10.9 ps. Every port is timed
+with its input changing at the block's clock mean at the earliest (a minimum
+input delay of 0), so the top's own delay to these pins adds to their hold
+margin.
 
 In shift, group g is clocked from ``scan_clk`` delayed by g stagger steps.
-In run 13 the steps are 478.0, 496.7 and 493.6 ps at TT where the delay line
-enters the group muxes, and group 3 lags group 0 there by 2,286.0 ps at SS
+In run 17 the steps are 479.1, 492.0 and 501.4 ps at TT where the delay line
+enters the group muxes, and group 3 lags group 0 there by 2,292.3 ps at SS
 (``make final-checks``, extracted parasitics). The group trees differ in
 delay, so the steps at the flops differ from those of the delay line. The
-mean shift clock at the four groups' flops arrives 323, 589, 1,070 and
-1,477 ps after the ``scan_clk`` edge at TT (table below), steps of 266, 481
-and 407 ps, and groups 0 and 1 are only 266 ps apart at their flops. At SS
-the mean group 3 flop sees its clock 2,179 ps after the edge, inside the
+mean shift clock at the four groups' flops arrives 329, 589, 1,052 and
+1,480 ps after the ``scan_clk`` edge at TT (table below), steps of 260, 463
+and 428 ps, and groups 0 and 1 are only 260 ps apart at their flops. At SS
+the mean group 3 flop sees its clock 2,188 ps after the edge, inside the
 2.5 ns high phase. The latest group 3 flop was read only in run 11
-(2,231 ps at SS), since no check on run 13 reports it. The table's mux
+(2,231 ps at SS), since no check of later runs reports it. The table's mux
 column is read at the mux outputs by the shift timing session and gives
-smaller steps (396 to 426 ps at TT) than the delay line reading. The two
+smaller steps (410 to 417 ps at TT) than the delay line reading. The two
 readings have not been reconciled.
 
 Each chain of groups 1 to 3 starts with a lockup latch and ends with a
@@ -321,7 +337,7 @@ The IR limit of the block is its own static drop per rail, 3% of the supply
 at 1.25 times the functional peak, given in the specification (Power grid and
 IR drop). Sign-off checks the equivalent 2.4% at the peak, at TT (0.70 V),
 with ideal supplies at the feed points. Sign-off ran both power cases on run
-16's final database:
+17's final database:
 
 .. list-table::
    :header-rows: 1
@@ -333,19 +349,19 @@ with ideal supplies at the feed points. Sign-off ran both power cases on run
      - VSS rise
    * - Functional
      - ``test=workload`` from 3,460 to 4,460 ns, the 1,000-cycle window of the heap-rewrite burst with 99.6 snoop lookups and 100 invalidations per 100 cycles. Each SRAM draws its Liberty power plus 4 mW.
-     - 94.21 mW, of which 82.05 mW in the SRAMs
-     - 1.262%, 8.8 mV
+     - 94.25 mW, of which 82.05 mW in the SRAMs
+     - 1.263%, 8.8 mV
      - 1.349%, 9.4 mV
    * - Functional at 1.25 times
      - the same, scaled
      - 117.8 mW
-     - 1.578%, 11.0 mV
+     - 1.579%, 11.1 mV
      - 1.686%, 11.8 mV
    * - Shift
      - ``test=shift`` from 4,783.5 to 6,283.5 ns, 300 shift pulses at 5 ns. The SRAMs are disabled and draw their Liberty power at that activity (8.02 mW).
-     - 27.06 mW
+     - 27.07 mW
      - 0.487%, 3.4 mV
-     - 0.492%, 3.4 mV
+     - 0.493%, 3.5 mV
 
 Static drop is linear in the load current, so the 1.25 times row is the
 functional row scaled. The worst VDD drop in the functional case sits at a
@@ -354,7 +370,7 @@ and the worst VSS rise at an SRAM clock buffer (``sram_clock_buffer_8``, at
 34.2, 230.6 um), both on the west side between bump columns. In shift both
 sit near (34, 38) um, south of the first VSS bump row's gap.
 
-Of the block's 3%, run 16 uses 1.686% on VSS and 1.578% on VDD at 1.25 times
+Of the block's 3%, run 17 uses 1.686% on VSS and 1.579% on VDD at 1.25 times
 the burst. Everything between the chip's supply and the bumps (package,
 bumps and any redistribution above M9) is outside this figure and must fit
 in the chip's own allowance, which the specification does not give. A cell
@@ -367,7 +383,7 @@ Each block draws about 135 mA in the burst (168 mA at 1.25 times), about
 two power cases (``IR_FUNC`` and ``IR_SHIFT``, by default
 ``build/signoff/dcu-func`` and ``build/signoff/dcu-shift``). It fails unless
 every chain cell toggles on at least 99% of its clock pulses in the shift
-case, which is the specification's shift case. In run 16 every one of the
+case, which is the specification's shift case. In run 17 every one of the
 11,167 chain cells toggled on each pulse (1.000 on average and at the
 lowest), and the report passed both cases. ``make ir-report-bad`` shows it
 failing on broken copies of those folders.
@@ -380,7 +396,7 @@ Hand-off views
 and against the sessions that wrote them. Each timing model is written in an
 OpenROAD session of its own with one mode and one corner loaded, because with
 several corners loaded the fast model gets the slow clock-to-output. The
-status below is that of run 13's final database, on which the check passes.
+status below is that of run 17's final database, on which the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -388,22 +404,22 @@ status below is that of run 13's final database, on which the check passes.
 
    * - View
      - Files
-     - Status (run 13, final database)
+     - Status (run 17, final database)
    * - GDS
      - ``dcu.gds``
-     - Copied from the final database's stream. Check passes: 220 structures, with ``dcu`` the only top cell.
+     - Copied from the final database's stream. Check passes: 211 structures, with ``dcu`` the only top cell.
    * - LEF abstract
      - ``dcu.lef``
      - Check passes: 154.44 x 233.28 um, 384 signal pins, none off its edge, obstructions on M1 to M7 only, VDD and VSS on M8 and M9.
    * - Timing models
      - ``dcu_MODE_CORNER.lib`` for the modes ``func``, ``shift`` and ``capture`` and the corners ``slow``, ``typical`` and ``fast``
-     - Check passes: every clock-to-output arc lies within 3% (at least 5 ps) of the arrival that the model's own session measured, on 130 outputs in func and capture and 70 in shift. The latest output of each model lies 1.1% to 1.6% above its session, for example ``fill_ready`` in func at SS at 704.3 ps against 694.1 ps.
+     - Check passes: every clock-to-output arc lies within 3% (at least 5 ps) of the arrival that the model's own session measured, on 130 outputs in func and capture and 70 in shift. The latest output of each model lies 1.1% to 1.4% above its session, for example ``cp_req_ready`` in func at SS at 818.8 ps against 809.2 ps.
    * - Netlists
      - ``dcu.v``, ``dcu_pg.v`` (with supplies)
-     - The scan simulation passes on ``dcu.v``. No net of run 13's final database shares its name with an instance, so the views rename none. Where one does, which Verilog does not allow, the views add ``_net`` to the net's name in the netlists and the SPEF alike.
+     - The scan simulation passes on ``dcu.v``. No net of run 17's final database shares its name with an instance, so the views rename none. Where one does, which Verilog does not allow, the views add ``_net`` to the net's name in the netlists and the SPEF alike.
    * - SPEF
      - ``dcu_slow.spef``, ``dcu_typical.spef``, ``dcu_fast.spef``
-     - Check passes: 63,079 nets, 384 ports. The kit has one set of extraction rules, so the three files are one OpenRCX extraction.
+     - Check passes: 62,752 nets, 384 ports. The kit has one set of extraction rules, so the three files are one OpenRCX extraction.
    * - Constraints
      - ``sdc/dcu_func.sdc``, ``sdc/dcu_shift.sdc``, ``sdc/dcu_capture.sdc``
      - Check passes: self-contained, every object in the netlist, each mode's case analysis present.
@@ -415,7 +431,7 @@ The models carry no OCV derate, so the top applies its own. Their headers say
 what they rest on. Three points need care:
 
 * The shift models have no arcs for the outputs that only the delayed groups
-  launch in that mode (60 in run 13, from ``scan_clk_g1`` and
+  launch in that mode (60 in run 17, from ``scan_clk_g1`` and
   ``scan_clk_g3``), since a model arc starts at a clock
   pin. Those outputs carry no test data in shift.
 * In shift the constraints hold ``scan_en`` through what it drives, the
@@ -437,7 +453,7 @@ These figures rest on estimates, not on measured or characterized data:
   with a 10% derate (specification, Timing budgets). Every SRAM arc in sign-off's
   timing, and the capture models' ``scan_en`` arcs, are estimates.
 * Parasitics at SS and FF. The kit has one set of extraction rules, so the
-  slow and fast timing of run 13 use the same extracted parasitics as TT.
+  slow and fast timing of run 17 use the same extracted parasitics as TT.
 * SRAM power. The kit's model gives the SRAMs' Liberty power, and the
   functional case adds the specification's 4 mW to every SRAM, so the
   functional power and drop are estimates.

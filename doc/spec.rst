@@ -538,10 +538,14 @@ and cells on hold-failing paths with 60 ps of setup to spare go one step
 slower. R, L and SL cells share a footprint, so the routing stands.
 
 The buffer ECO (``flow/scripts/eco_route.tcl``) mends what a swap cannot:
-input ports without a buffer, slew, hold misses with setup to spare (a
-buffer before the endpoint, four free sites on each side), and port
-registers that stay late behind a leaf that the tree step split for slew,
-whose split buffer is then fed from one level higher. The router's
+input ports without a buffer, slew over 288 ps, hold under 8 ps at FF with
+setup to spare (a buffer before the endpoint, four free sites on each side),
+and port registers that stay late behind a leaf that the tree step split
+for slew, or behind a lockup latch or retiming tap buffer, whose buffer is
+then fed from one level higher. Registers with less than 5 ps of setup at
+SS get one or two buffers on their clock pin (useful skew), each kept only
+if the register's setup improves, the paths that it launches keep 5 ps,
+its hold keeps 8 ps and a port register stays within 42 ps of the mean. The router's
 incremental mode stopped on run 12's database on a pin without an access
 point, away from the edits, so every signal wire is cleared and the
 detailed route runs in full on the global routes (74 minutes in run 13).
@@ -556,13 +560,17 @@ In run 16, on the RTL with the reset gate, the first part ended with every
 cell on the failing paths (``fill_valid`` into the tracker's poison flops)
 already SLVT, the second found nothing left to swap, and sign-off read
 -30.3 ps of setup at SS, -2.2 ps of hold at FF and 50.3 ps of port skew.
+In run 17, on the same database up to the route, the buffer ECO put 20
+clock buffers on 13 tracker poison and mature flops, moved one lockup tap
+up a level, and added 8 slew and 15 hold buffers; sign-off read +0.5 ps of
+setup at SS, +5.6 ps of hold at FF and 49.6 ps of port skew.
 
 Floorplan
 ---------
 
 Utilization here is the standard-cell area, taps included, over the core area
 less the macros, and the target is 56% at the final database (55.0% in run
-14, 54.7% in run 16). Sign-off's
+14, 54.8% in run 17, which misses the one-point bound). Sign-off's
 ``utilisation_pct`` counts the macros as used and reads about 80%. The
 floorplan script computes both.
 

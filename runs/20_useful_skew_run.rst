@@ -112,13 +112,21 @@ Own checks in ``make signoff``: scan simulation PASS (every chain at SS and
 FF, both ends of the ``scan_en`` window; 1,920 of 22,310 captured bits
 unknown in the reference and not compared), hand-off views PASS, final
 checks FAIL on utilization only (54.8% against 56% with a one-point
-bound; SLVT 9.3%, hold buffers 8,756 cells, 6.75%).
+bound; SLVT 9.3%, hold buffers 8,756 cells, 6.75%). The utilization miss
+stands in ``signoff/pending`` under ``final-checks``, and the design is not
+signed off while it stands.
+
+``make ir-report`` ran afterwards on the folders of the second sign-off run
+(``IR_FUNC`` and ``IR_SHIFT``): 2 cases, 0 failed; every one of the 11,167
+chain cells toggled on each shift pulse (1.000), and the figures match the
+table above (VDD 1.579% and VSS 1.686% at 1.25 times the burst). The chain
+and group tables in ``doc/scan_chains.rst`` and ``doc/scan_chains.csv`` were
+copied from this run's views, as ``make chain-doc`` does.
 
 Not done
 --------
 
-* ``make ir-report``, ``make hold-margin`` and ``make clock-report`` were
-  not run on run 17.
+* ``make hold-margin`` and ``make clock-report`` were not run on run 17.
 * The first swap pass makes the clock buffers on a failing path SLVT along
   with its data cells, since a path's pins begin with the clock network of
   its launch (and, for an input port, of the register its budget counts
